@@ -1,0 +1,30 @@
+# ==============================================================
+# wmc_tile.limits.toml  Specification limits of the coalescing tile
+# ==============================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 48000                      # twice the 24,000-cell estimate
+
+[limits]
+ir_drop_pct = 0.8                  # tile share of 2.4 % at 1.0x load, 3 % at 1.25x
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# --------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
