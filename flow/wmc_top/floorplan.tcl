@@ -1,0 +1,200 @@
+# ==============================================================
+# floorplan.tcl  Die, tiles, sensor keep-out and pins of the top
+# ==============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] bumps.tcl]
+source [file join [file dirname [info script]] .. common libraries.tcl]
+source [file join [file dirname [info script]] .. common constraints.tcl]
+
+foreach lef $env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+}
+if {[info exists env(FLOW_MACRO_LIBS)]} {
+    foreach lib $env(FLOW_MACRO_LIBS) {
+        read_liberty $lib
+    }
+}
+read_verilog $env(FLOW_NETLIST)
+link_design $design
+read_constraints $env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+
+set tile_master [[$block findInst u_tile_0] getMaster]
+set tile_width  [expr {[$tile_master getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} {
+        set site_master $found
+    }
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+
+# The core holds two rows of four tiles and the spine between them, with
+# the edge space outside it
+set rows  [expr {int(ceil((2 * $tile_height + $spine_height) / $row_height))}]
+set sites [expr {int(ceil((4 * $tile_width + 3 * $channel_width) / $site_width))}]
+
+initialize_floorplan -site $site -rows $rows -sites $sites -core_space $edge_space
+make_tracks
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set core        [$block getCoreArea]
+set core_west   [expr {[$core xMin] / double($dbu)}]
+set core_south  [expr {[$core yMin] / double($dbu)}]
+set core_north  [expr {[$core yMax] / double($dbu)}]
+set spine_south [expr {$core_south + $tile_height}]
+set spine_north [expr {$core_north - $tile_height}]
+
+puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um" \
+    $tile_width $tile_height [expr {[[$block getDieArea] dx] / double($dbu)}] \
+    [expr {[[$block getDieArea] dy] / double($dbu)}] [expr {$spine_north - $spine_south}]]
+
+# --------------------------------------------------------------
+# Tiles
+# --------------------------------------------------------------
+
+# One abstract serves all eight. The north row keeps its SM edge up and the
+# south row is mirrored, so both rows face the die edge.
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$core_west + $column * ($tile_width + $channel_width)}]
+    place_macro -macro_name u_tile_$column -location [list $x $spine_north] -orientation R0
+    place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $core_south] \
+        -orientation MX
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# --------------------------------------------------------------
+# Sensor keep-out
+# --------------------------------------------------------------
+
+lassign [sensor_site [expr {($spine_south + $spine_north) / 2}]] column row keep_x keep_y
+set keep_box [list [expr {$keep_x - $keep_out_size / 2}] [expr {$keep_y - $keep_out_size / 2}] \
+                   [expr {$keep_x + $keep_out_size / 2}] [expr {$keep_y + $keep_out_size / 2}]]
+lassign [lmap value $keep_box {expr {round($value * $dbu)}}] keep_x0 keep_y0 keep_x1 keep_y1
+
+create_blockage -region $keep_box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        $keep_x0 $keep_y0 $keep_x1 $keep_y1
+}
+
+# Rows through the keep-out are split around it, so that no tap, filler or
+# rail lands inside
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1} {
+        continue
+    }
+    set row_site   [$row getSite]
+    set step       [$row_site getWidth]
+    set name       [$row getName]
+    set orient     [$row getOrient]
+    set row_x0     [$box xMin]
+    set row_x1     [$box xMax]
+    set row_y      [$box yMin]
+    set west_sites [expr {($keep_x0 - $row_x0) / $step}]
+    set east_x     [expr {$row_x0 + int(ceil(($keep_x1 - $row_x0) / double($step))) * $step}]
+    set east_sites [expr {($row_x1 - $east_x) / $step}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $row_site $row_x0 $row_y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $row_site $east_x $row_y $orient HORIZONTAL $east_sites $step
+    }
+}
+
+# --------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------
+
+# A halo of half a channel takes the rows out of the channels, so only the
+# spine holds cells
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x [expr {$channel_width / 2}] -halo_width_y $tile_row_halo
+
+# --------------------------------------------------------------
+# SM pins
+# --------------------------------------------------------------
+
+set die       [$block getDieArea]
+set die_south [expr {[$die yMin] / double($dbu)}]
+set die_north [expr {[$die yMax] / double($dbu)}]
+
+# Each SM port sits on the die edge straight across from the tile pin that
+# its net reaches, on the same layer, so the top wire is one straight run
+foreach port [$block getBTerms] {
+    if {![string match sm* [$port getName]]} {
+        continue
+    }
+    set tile_pin {}
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set tile_pin $iterm
+        }
+    }
+    if {$tile_pin eq ""} {
+        error "pins: [$port getName] reaches no tile pin"
+    }
+    set shape [lindex [[lindex [[$tile_pin getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set pin_width [expr {[$shape getDX] / double($dbu)}]
+    set pin_depth [expr {[$shape getDY] / double($dbu)}]
+    set box [$tile_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[[$tile_pin getInst] getOrient] eq "R0"} {
+        set y [expr {$die_north - $pin_depth / 2}]
+    } else {
+        set y [expr {$die_south + $pin_depth / 2}]
+    }
+    place_pin -pin_name [$port getName] -layer $layer -location [list $x $y] \
+        -pin_size [list $pin_width $pin_depth]
+}
+
+# --------------------------------------------------------------
+# Spine pins
+# --------------------------------------------------------------
+
+# Cache ports on the east end of the spine, every other port on the west
+set spine_span "[expr {$spine_south + $spine_pin_margin}]-[expr {$spine_north - $spine_pin_margin}]"
+set east_ports {}
+set west_ports {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[string match sm* $name]} {
+        continue
+    } elseif {[string match cache* $name]} {
+        lappend east_ports $name
+    } else {
+        lappend west_ports $name
+    }
+}
+set_io_pin_constraint -pin_names $east_ports -region right:$spine_span
+set_io_pin_constraint -pin_names $west_ports -region left:$spine_span
+place_pins -hor_layers $side_pin_layers -ver_layers M5
+
+foreach port [$block getBTerms] {
+    if {[llength [$port getBPins]] == 0} {
+        error "pins: [$port getName] has no pin"
+    }
+}
+
+# --------------------------------------------------------------
+# Results
+# --------------------------------------------------------------
+
+write_db $env(FLOW_OUTPUT).odb
+write_def $env(FLOW_OUTPUT).def

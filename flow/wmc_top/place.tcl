@@ -1,0 +1,118 @@
+# ==============================================================
+# place.tcl  Placement and repair of the spine cells
+# ==============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common libraries.tcl]
+source [file join [file dirname [info script]] .. common constraints.tcl]
+
+foreach lef $env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+}
+if {[info exists env(FLOW_MACRO_LIBS)]} {
+    foreach lib $env(FLOW_MACRO_LIBS) {
+        read_liberty $lib
+    }
+}
+read_db $env(FLOW_INPUT).odb
+read_constraints $env(FLOW_SDC)
+
+# The layout leaves the shift enable free, so that it gets a buffer tree
+# and the shift paths are timed and repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+set_dont_use $layout_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set reports $env(FLOW_REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# SM ports run straight across the edge strip to their tile pins. A buffer
+# would have to sit in the spine and turn that wire into a long detour, so
+# these nets are left alone.
+foreach port [$block getBTerms] {
+    if {[string match sm* [$port getName]]} {
+        [$port getNet] setDoNotTouch 1
+    }
+}
+
+# --------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# --------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+
+# --------------------------------------------------------------
+# Detailed placement
+# --------------------------------------------------------------
+
+detailed_placement
+improve_placement
+check_placement -verbose -report_file_name $reports/placement.rpt
+
+# --------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------
+
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/grid_$net.rpt
+}
+check_constraints $reports/check_setup.rpt
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area
+
+# Where the spine's units landed, west to east
+set channel [open $reports/spine_units.rpt w]
+foreach unit {u_spine.u_core_reset_sync u_spine.u_register_port u_spine.u_registers u_spine.u_counters
+              u_spine.u_drain u_spine.g_port u_spine.g_port[0].u_arbiter u_spine.g_port[1].u_arbiter
+              u_spine.g_port[0].sent u_spine.g_port[1].sent u_spine.g_port[0].u_reply u_spine.g_port[1].u_reply} {
+    set count 0
+    set sum_x 0.0
+    set min_x 1e9
+    set max_x -1e9
+    foreach inst [$block getInsts] {
+        if {[string first $unit [string map {\\ {}} [$inst getName]]] != 0} {
+            continue
+        }
+        set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+        set sum_x [expr {$sum_x + $x}]
+        set min_x [expr {min($min_x, $x)}]
+        set max_x [expr {max($max_x, $x)}]
+        incr count
+    }
+    if {$count} {
+        puts $channel [format "%-32s %6d cells  x mean %7.1f  from %7.1f to %7.1f um" \
+            $unit $count [expr {$sum_x / $count}] $min_x $max_x]
+    }
+}
+close $channel
+
+write_db $env(FLOW_OUTPUT).odb
+write_def $env(FLOW_OUTPUT).def
+write_verilog $env(FLOW_OUTPUT).v
