@@ -13,7 +13,8 @@ module wmc_event_counters #(
   input  logic [TILES-1:0]               unmatched,
   input  logic [PORTS-1:0]               request,
   input  logic [PORTS-1:0]               reply,
-  output logic [TILES+2*PORTS+1:0][31:0] counter
+  output logic [TILES+2*PORTS+1:0][31:0] counter,
+  output logic [TILES+2*PORTS+1:0]       counter_carry
 );
 
   // Counter order follows the register map from address 0x10: warps of
@@ -71,13 +72,37 @@ module wmc_event_counters #(
     increment[DROPPED]   = dropped_sum;
   end
 
+  // Each counter is two 16-bit halves. The carry out of the low half is
+  // registered and added into the high half one cycle later, which halves
+  // the adder depth. Until then counter_carry is set, and a reader takes
+  // the high half plus that carry, so a read is exact in every cycle.
+  logic [COUNTERS-1:0][15:0] low;
+  logic [COUNTERS-1:0][15:0] high;
+  logic [COUNTERS-1:0][16:0] low_sum;
+
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      low_sum[index] = {1'b0, low[index]} + 17'(increment[index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
       if (!rst_n) begin
-        counter[index] <= '0;
+        low[index]           <= '0;
+        high[index]          <= '0;
+        counter_carry[index] <= 1'b0;
       end else begin
-        counter[index] <= counter[index] + 32'(increment[index]);
+        low[index]           <= low_sum[index][15:0];
+        high[index]          <= high[index] + 16'(counter_carry[index]);
+        counter_carry[index] <= low_sum[index][16];
       end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter[index] = {high[index], low[index]};
     end
   end
 

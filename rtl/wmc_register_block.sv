@@ -22,6 +22,7 @@ module wmc_register_block #(
   input  logic [TILES-1:0]                  dropped,
   input  logic [PORTS-1:0]                  overflow,
   input  logic [TILES+2*PORTS+1:0][31:0]    counter,
+  input  logic [TILES+2*PORTS+1:0]          counter_carry,
   output logic [TILES-1:0]                  enable
 );
 
@@ -109,16 +110,25 @@ module wmc_register_block #(
   // Read data
   // --------------------------------------------------------------
 
-  // Counters padded to the 16 words of their address block
+  // Counters padded to the 16 words of their address block. The pending
+  // carry of the selected counter is added after the select.
   logic [15:0][31:0] counter_word;
+  logic [15:0]       counter_word_carry;
+  logic [31:0]       counter_raw;
+  logic [31:0]       counter_value;
   logic [31:0]       read_value;
 
   always_comb begin
-    counter_word = '0;
+    counter_word       = '0;
+    counter_word_carry = '0;
     for (int index = 0; index < COUNTERS; index++) begin
-      counter_word[index] = counter[index];
+      counter_word[index]       = counter[index];
+      counter_word_carry[index] = counter_carry[index];
     end
   end
+
+  assign counter_raw   = counter_word[request_address[3:0]];
+  assign counter_value = {counter_raw[31:16] + 16'(counter_word_carry[request_address[3:0]]), counter_raw[15:0]};
 
   always_comb begin
     read_value = '0;
@@ -139,7 +149,7 @@ module wmc_register_block #(
       end
       default: begin
         if (request_address[5:4] == 2'b01) begin
-          read_value = counter_word[request_address[3:0]];
+          read_value = counter_value;
         end
       end
     endcase

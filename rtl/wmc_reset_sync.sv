@@ -19,7 +19,21 @@ module wmc_reset_sync (
     rst_n_sync <= stage;
   end
 
+  // --------------------------------------------------------------
   // Scan bypass
-  assign rst_n_out = test_mode ? rst_n_in : rst_n_sync;
+  // --------------------------------------------------------------
+
+  // The bypass term is a kit cell so that synthesis cannot fold the raw
+  // reset into a multiplexer with a consensus term. With test_mode low the
+  // gate is closed, and the raw reset reaches only the first stage.
+  logic bypass;
+
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A (test_mode),
+    .B (rst_n_in),
+    .Y (bypass)
+  );
+
+  assign rst_n_out = bypass || (!test_mode && rst_n_sync);
 
 endmodule

@@ -177,11 +177,12 @@ module wmc_spine
       end
     end
 
+    // The request fields load in every cycle, without the grant as an
+    // enable, to keep a gate off the arbiter's path. They are zero while
+    // cache_req_valid is low.
     always_ff @(posedge clk) begin
-      if (grant_valid) begin
-        sent_request <= granted_request;
-        sent_tile    <= grant_index;
-      end
+      sent_request <= granted_request;
+      sent_tile    <= grant_index;
     end
 
     assign cache_req_valid[port]   = sent_valid;
@@ -213,16 +214,18 @@ module wmc_spine
   // --------------------------------------------------------------
 
   logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0]       counter_carry;
 
   wmc_event_counters u_counters (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .warp      (warp_seen),
-    .dropped   (dropped_seen),
-    .unmatched (unmatched_seen),
-    .request   (request_sent),
-    .reply     (reply_received),
-    .counter   (counter)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .warp          (warp_seen),
+    .dropped       (dropped_seen),
+    .unmatched     (unmatched_seen),
+    .request       (request_sent),
+    .reply         (reply_received),
+    .counter       (counter),
+    .counter_carry (counter_carry)
   );
 
   // --------------------------------------------------------------
@@ -273,6 +276,7 @@ module wmc_spine
     .dropped         (dropped_seen),
     .overflow        (credit_overflow),
     .counter         (counter),
+    .counter_carry   (counter_carry),
     .enable          (enable_mask)
   );
 

@@ -95,7 +95,11 @@ module spine_tb;
 
   // Each tile port keeps its own credit count and sends a pending
   // request whenever it holds a credit. Inputs are driven at the falling
-  // edge, because the buffer entries sit behind clock gates.
+  // edge, because the buffer entries sit behind clock gates. A credit seen
+  // on the pin is spent TILE_CREDIT_LAG cycles later, as in the tile, whose
+  // credit input register, counter and issue register each take a cycle.
+  localparam int TILE_CREDIT_LAG = 3;
+
   typedef struct packed {
     logic [LINE_BITS-1:0]     line;
     logic [3:0]               sectors;
@@ -106,13 +110,19 @@ module spine_tb;
   request_t pending  [TILES][PORTS][$];
   request_t expected [TILES][PORTS][$];
   int       tile_credits [TILES][PORTS];
-  int       issued_total = 0;
+  int       credit_ready [TILES][PORTS][$];
+  int       issue_cycle  [TILES][PORTS];
+  int       credit_cycle [TILES][PORTS];
+  int       tile_cycle     = 0;
+  int       issued_total   = 0;
   int       received_total = 0;
 
   initial begin
     for (int t = 0; t < TILES; t++) begin
       for (int p = 0; p < PORTS; p++) begin
         tile_credits[t][p] = SPINE_DEPTH;
+        issue_cycle[t][p]  = -1;
+        credit_cycle[t][p] = -1;
       end
     end
   end
@@ -134,10 +144,16 @@ module spine_tb;
   endtask
 
   always @(negedge clk) begin
+    tile_cycle++;
     for (int t = 0; t < TILES; t++) begin
       for (int p = 0; p < PORTS; p++) begin
         if (started && issue_credit[t][p] === 1'b1) begin
+          credit_ready[t][p].push_back(tile_cycle + TILE_CREDIT_LAG);
+        end
+        while ((credit_ready[t][p].size() > 0) && (credit_ready[t][p][0] <= tile_cycle)) begin
+          void'(credit_ready[t][p].pop_front());
           tile_credits[t][p]++;
+          credit_cycle[t][p] = tile_cycle;
           if (tile_credits[t][p] > SPINE_DEPTH) begin
             fail($sformatf("tile %0d port %0d holds %0d credits", t, p, tile_credits[t][p]));
           end
@@ -152,6 +168,7 @@ module spine_tb;
           issue_tag[t][p]     = request.tag;
           expected[t][p].push_back(request);
           tile_credits[t][p]--;
+          issue_cycle[t][p] = tile_cycle;
           issued_total++;
         end else begin
           issue_valid[t][p]   = 1'b0;
@@ -175,6 +192,7 @@ module spine_tb;
   int credit_due    [PORTS][$];
   int cycle         = 0;
   int grant_log     [PORTS][$];
+  int send_log      [PORTS][$];
 
   // Credits that a test returns beside the model's own
   logic [PORTS-1:0] extra_credit = '0;
@@ -203,6 +221,7 @@ module spine_tb;
         seen = '{cache_req_line[p], cache_req_sectors[p], cache_req_write[p], cache_req_tag[p][TILE_TAG_BITS-1:0]};
         received_total++;
         grant_log[p].push_back(tile);
+        send_log[p].push_back(cycle);
         if (cache_credits[p] <= 0) begin
           fail($sformatf("port %0d sent a request without a cache credit", p));
         end
@@ -355,7 +374,7 @@ module spine_tb;
 
   task automatic test_bypass();
     int latency;
-    int credit_cycle;
+    int credit_seen;
     $display("test bypass");
     credit_delay = 1;
     wait_cycles(4);
@@ -364,25 +383,70 @@ module spine_tb;
     @(posedge clk);
     queue_requests(5, 1, 1);
     latency      = -1;
-    credit_cycle = -1;
+    credit_seen  = -1;
     for (int index = 1; index <= 6; index++) begin
       @(negedge clk);
       if (cache_req_valid[1] === 1'b1 && latency < 0) begin
         latency = index;
       end
-      if (issue_credit[5][1] === 1'b1 && credit_cycle < 0) begin
-        credit_cycle = index;
+      if (issue_credit[5][1] === 1'b1 && credit_seen < 0) begin
+        credit_seen = index;
       end
     end
 
-    // Issued at the first falling edge, sent and credited one cycle later
-    if (latency != 2) begin
-      fail($sformatf("pass-through request seen at falling edge %0d, expected 2", latency));
+    // Issued at the first falling edge, taken into the input register,
+    // then sent and credited one cycle later
+    if (latency != 3) begin
+      fail($sformatf("pass-through request seen at falling edge %0d, expected 3", latency));
     end
-    if (credit_cycle != 2) begin
-      fail($sformatf("pass-through credit seen at falling edge %0d, expected 2", credit_cycle));
+    if (credit_seen != 3) begin
+      fail($sformatf("pass-through credit seen at falling edge %0d, expected 3", credit_seen));
     end
     wait_drained(100);
+  endtask
+
+  // --------------------------------------------------------------
+  // Credit loop and sustained rate of one tile
+  // --------------------------------------------------------------
+
+  // The loop runs from a request leaving the tile to its credit being
+  // spent again. One tile alone can send SPINE_DEPTH requests per loop on
+  // each port, at most one a cycle.
+  task automatic test_rate();
+    int  loop;
+    int  first;
+    int  last;
+    real rate;
+    real expected_rate;
+    $display("test rate");
+    credit_delay = 1;
+    wait_cycles(10);
+
+    queue_requests(3, 0, 1);
+    wait_drained(100);
+    wait_cycles(10);
+    loop = credit_cycle[3][0] - issue_cycle[3][0];
+    $display("credit loop %0d cycles", loop);
+    if (loop != 5) begin
+      fail($sformatf("credit loop of %0d cycles, expected 5", loop));
+    end
+
+    expected_rate = (SPINE_DEPTH >= loop) ? 1.0 : real'(SPINE_DEPTH) / real'(loop);
+    for (int p = 0; p < PORTS; p++) begin
+      send_log[p].delete();
+    end
+    queue_requests(3, 0, 200);
+    queue_requests(3, 1, 200);
+    wait_drained(1000);
+    for (int p = 0; p < PORTS; p++) begin
+      first = send_log[p][20];
+      last  = send_log[p][180];
+      rate  = 160.0 / real'(last - first);
+      $display("one tile on port %0d: %0.2f requests a cycle", p, rate);
+      if (rate < expected_rate - 0.02 || rate > expected_rate + 0.02) begin
+        fail($sformatf("port %0d rate %0.2f, expected %0.2f", p, rate, expected_rate));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------
@@ -632,6 +696,91 @@ module spine_tb;
   endtask
 
   // --------------------------------------------------------------
+  // Counter halves across the carry
+  // --------------------------------------------------------------
+
+  // The value a read takes must step by exactly the increment of each
+  // cycle, including the cycle in which the low half wraps and its carry
+  // is still on the way to the high half. The read select is checked in
+  // every cycle against the same value, while its address is held.
+  logic [COUNTERS-1:0][31:0] exact_last;
+  logic [COUNTERS-1:0][3:0]  increment_last;
+  logic                      exact_valid  = 1'b0;
+  logic [5:0]                address_last = '0;
+  int                        carry_cycles = 0;
+
+  always @(posedge clk) begin
+    logic [COUNTERS-1:0][31:0] exact;
+    logic [5:0]                address;
+    for (int index = 0; index < COUNTERS; index++) begin
+      exact[index] = {dut.u_counters.counter[index][31:16] + 16'(dut.u_counters.counter_carry[index]),
+                      dut.u_counters.counter[index][15:0]};
+      if (exact_valid && dut.core_rst_n === 1'b1 &&
+          exact[index] !== exact_last[index] + 32'(increment_last[index])) begin
+        fail($sformatf("counter %0d read %h after %h and an increment of %0d",
+                       index, exact[index], exact_last[index], increment_last[index]));
+      end
+      if (dut.core_rst_n === 1'b1 && dut.u_counters.counter_carry[index] === 1'b1) begin
+        carry_cycles++;
+      end
+    end
+    address = dut.u_registers.request_address;
+    if (exact_valid && address === address_last && address[5:4] == 2'b01 && int'(address[3:0]) < COUNTERS &&
+        dut.u_registers.counter_value !== exact[address[3:0]]) begin
+      fail($sformatf("read select of address %h gives %h, expected %h",
+                     address, dut.u_registers.counter_value, exact[address[3:0]]));
+    end
+    address_last   = address;
+    exact_last     = exact;
+    increment_last = dut.u_counters.increment;
+    exact_valid    = (dut.core_rst_n === 1'b1);
+  end
+
+  task automatic test_counter_carry();
+    logic [31:0] start_value;
+    logic [31:0] value;
+    logic [31:0] previous;
+    int          events;
+    $display("test counter carry");
+    reg_read(6'h1D, start_value);
+    events = 0;
+
+    // Eight dropped beats a cycle take DROPPED past 65535 in about 8,200
+    // cycles. Reads taken meanwhile must never step back. Between reads
+    // the idle address stays on DROPPED, so the read select is checked
+    // in the cycle of the carry.
+    previous = start_value;
+    fork
+      begin
+        for (int index = 0; index < 8400; index++) begin
+          @(negedge clk);
+          event_dropped = (index % 7 == 3) ? 8'h7F : 8'hFF;
+          events += (index % 7 == 3) ? 7 : 8;
+        end
+        @(negedge clk);
+        event_dropped = '0;
+      end
+      begin
+        while (events < 8300 * 7) begin
+          reg_read(6'h1D, value);
+          if (value < previous) begin
+            fail($sformatf("DROPPED read %h after %h", value, previous));
+          end
+          previous = value;
+          reg_addr = 6'h1D;
+          wait_cycles(100);
+        end
+      end
+    join
+    wait_cycles(6);
+    reg_check(6'h1D, start_value + 32'(events), "DROPPED after the carry");
+    if (start_value + 32'(events) < 32'h0001_0000) begin
+      fail("DROPPED did not pass the low half");
+    end
+    reg_write_word(6'h02, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------
   // Core reset, drain window and request counters
   // --------------------------------------------------------------
 
@@ -843,12 +992,14 @@ module spine_tb;
     wait_drain_end();
 
     test_bypass();
+    test_rate();
     test_fairness();
     test_credit_gating();
     test_random();
     test_overflow();
     test_replies();
     test_registers();
+    test_counter_carry();
     test_drain();
     test_reset_during_read();
     test_register_reset();
@@ -858,7 +1009,10 @@ module spine_tb;
     if (issued_total != received_total) begin
       fail($sformatf("%0d requests issued, %0d sent", issued_total, received_total));
     end
-    $display("requests %0d, errors %0d", received_total, errors);
+    if (carry_cycles == 0) begin
+      fail("no counter carry was seen");
+    end
+    $display("requests %0d, counter carries %0d, errors %0d", received_total, carry_cycles, errors);
     if (errors == 0) begin
       $display("SPINE PASS");
     end else begin
