@@ -1,0 +1,103 @@
+{
+  "top": "wmc_top",
+  "files": [
+    "rtl/wmc_pkg.sv",
+    "rtl/wmc_clock_gate.sv",
+    "rtl/wmc_compare_exchange.sv",
+    "rtl/wmc_sort.sv",
+    "rtl/wmc_beat_merge.sv",
+    "rtl/wmc_tile_input.sv",
+    "rtl/wmc_beat_buffer.sv",
+    "rtl/wmc_merge_compare.sv",
+    "rtl/wmc_merge_table.sv",
+    "rtl/wmc_issue_queue.sv",
+    "rtl/wmc_thread_table.sv",
+    "rtl/wmc_warp_slots.sv",
+    "rtl/wmc_reply_buffer.sv",
+    "rtl/wmc_scatter.sv",
+    "rtl/wmc_tile.sv",
+    "rtl/wmc_sync2.sv",
+    "rtl/wmc_reset_sync.sv",
+    "rtl/wmc_request_buffer.sv",
+    "rtl/wmc_arbiter.sv",
+    "rtl/wmc_credit_counter.sv",
+    "rtl/wmc_reply_fanout.sv",
+    "rtl/wmc_drain_counter.sv",
+    "rtl/wmc_event_counters.sv",
+    "rtl/wmc_register_port.sv",
+    "rtl/wmc_register_block.sv",
+    "rtl/wmc_spine.sv",
+    "rtl/wmc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "wmc_tb",
+    "files": [
+      "tb/wmc_tb_pkg.sv",
+      "tb/wmc_sm_driver.sv",
+      "tb/wmc_cache_model.sv",
+      "tb/wmc_register_driver.sv",
+      "tb/wmc_scoreboard.sv",
+      "tb/wmc_tb.sv"
+    ],
+    "inc": [],
+    
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=overflow",
+      "+test=credits",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=rates",
+      "+test=hazards",
+      "+test=registers",
+      "+test=drain"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wmc_model.py",
+  "macros": ["wmc_tile"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rules.mk",
+    "sdc": [
+      "constraints/wmc_top.func.sdc",
+      "constraints/wmc_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "warp_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

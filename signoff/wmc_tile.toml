@@ -1,0 +1,95 @@
+# ==============================================================
+# wmc_tile.toml  Sign-off configuration of the coalescing tile
+# ==============================================================
+
+include = "signoff/wmc_tile.limits.toml"
+design  = "designs/wmc_tile.json"
+
+[files]
+synth = "build/wmc_tile/synth/wmc_tile.v"
+def   = "build/wmc_tile/4_place.def"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wmc_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wmc_tile.shift.sdc"]
+
+# --------------------------------------------------------------
+# Port budgets of the tile
+# --------------------------------------------------------------
+
+# The first entry that matches binds, so the credit inputs come before
+# the issue outputs. The Specification, section 8, derives each budget.
+[[timing.port]]
+name      = "sm*"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "issue*_credit"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "issue*"
+modes     = ["func"]
+output_ns = [0.0, 0.60]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "reply*"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "enable"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "event_*"
+modes     = ["func"]
+output_ns = [0.0, 0.60]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "busy"
+modes     = ["func"]
+output_ns = [0.0, 0.60]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches four chains by location; the RTL ties scan_out low"
