@@ -18,68 +18,89 @@ module wmc_beat_buffer #(
   input  logic            pop
 );
 
-  localparam int PTR_BITS   = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  // One place is the head register, the rest form the body behind it
+  localparam int BODY       = DEPTH - 1;
+  localparam int PTR_BITS   = $clog2(BODY);
+  localparam int COUNT_BITS = $clog2(BODY + 1);
 
+  logic                  head_full;
+  logic [BITS-1:0]       head_q;
   logic [COUNT_BITS-1:0] count;
   logic [PTR_BITS-1:0]   write_ptr;
   logic [PTR_BITS-1:0]   read_ptr;
-  logic                  empty;
-  logic                  push;
-  logic                  pull;
+  logic                  body_empty;
+  logic [BITS-1:0]       oldest;
 
   // --------------------------------------------------------------
   // Head, with fall-through when empty
   // --------------------------------------------------------------
 
-  logic [DEPTH-1:0][BITS-1:0] entry;
-  logic [BITS-1:0]            oldest;
+  // The head is a register of its own, so only its full flag steers the
+  // step into the lookup and the body's read mux stays off that path
+  assign head_valid = head_full | in_valid;
+  assign head_data  = head_full ? head_q : in_data;
 
-  always_comb begin
-    oldest = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (read_ptr == PTR_BITS'(i)) begin
-        oldest = entry[i];
-      end
+  assign body_empty = (count == '0);
+
+  logic head_load;
+  logic head_clk;
+  logic push;
+  logic pull;
+
+  // The head reloads when it is taken or when a step waits in an empty
+  // buffer. It takes the oldest body step, else the arriving one.
+  assign head_load = head_full ? (pop & (~body_empty | in_valid)) : (in_valid & ~pop);
+  assign pull      = head_full & pop & ~body_empty;
+  assign push      = in_valid & head_full & ~(pop & body_empty);
+
+  wmc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= (head_full & ~body_empty) ? oldest : in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_full <= 1'b0;
+    end
+    else begin
+      head_full <= head_full ? (~pop | ~body_empty | in_valid) : (in_valid & ~pop);
     end
   end
 
-  assign head_valid = empty ? in_valid : 1'b1;
-  assign head_data  = empty ? in_data : oldest;
-
-  assign push = in_valid & ~(empty & pop);
-  assign pull = pop & ~empty;
-
   // --------------------------------------------------------------
-  // Pointers
+  // Body pointers
   // --------------------------------------------------------------
 
-  // The empty flag is a register of its own, since it steers the head into
-  // the lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count     <= '0;
-      empty     <= 1'b1;
       write_ptr <= '0;
       read_ptr  <= '0;
     end
     else begin
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pull);
-      empty <= (count + COUNT_BITS'(push) - COUNT_BITS'(pull)) == '0;
       if (push) begin
-        write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        write_ptr <= (write_ptr == PTR_BITS'(BODY - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (pull) begin
-        read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_ptr <= (read_ptr == PTR_BITS'(BODY - 1)) ? '0 : read_ptr + 1'b1;
       end
     end
   end
 
   // --------------------------------------------------------------
-  // Entries
+  // Body entries
   // --------------------------------------------------------------
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  logic [BODY-1:0][BITS-1:0] entry;
+
+  for (genvar i = 0; i < BODY; i++) begin : g_entry
     logic            load;
     logic            gated_clk;
     logic [BITS-1:0] data_q;
@@ -100,13 +121,22 @@ module wmc_beat_buffer #(
     assign entry[i] = data_q;
   end
 
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < BODY; i++) begin
+      if (read_ptr == PTR_BITS'(i)) begin
+        oldest = entry[i];
+      end
+    end
+  end
+
   // --------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !pull && count == COUNT_BITS'(DEPTH)));
+      assert (!(push && !pull && count == COUNT_BITS'(BODY)));
     end
   end
 

@@ -22,7 +22,8 @@ module wmc_issue_queue #(
   input  logic [WIDTH-1:0][3:0]               rec_sectors,
 
   input  logic [3:0]                          reserve_free,
-  output logic [3:0]                          reserve_count,
+  output logic [1:0]                          reserve_take,
+  output logic [1:0][2:0]                     reserve_sectors,
 
   output logic [1:0]                          release_valid,
   output logic [1:0][3:0]                     release_entry,
@@ -282,7 +283,6 @@ module wmc_issue_queue #(
   // --------------------------------------------------------------
 
   logic [1:0][CREDIT_BITS-1:0] credits;
-  logic [1:0]                  credit_q;
   logic [1:0]                  want;
   logic [1:0]                  fits;
   logic                        both_fit;
@@ -299,11 +299,9 @@ module wmc_issue_queue #(
                          (loads_allowed & fits[p] &
                           (~(want[1-p] & head_load[1-p]) | both_fit | (first_port == p[0]))));
     end
-    reserve_count = '0;
     for (int p = 0; p < 2; p++) begin
-      if (go[p] && head_load[p]) begin
-        reserve_count = reserve_count + 4'(head_sectors[p]);
-      end
+      reserve_take[p]    = go[p] & head_load[p];
+      reserve_sectors[p] = head_sectors[p];
     end
     issued = '0;
     for (int p = 0; p < 2; p++) begin
@@ -329,18 +327,26 @@ module wmc_issue_queue #(
   // Tile credits and issue registers
   // --------------------------------------------------------------
 
+  // The credit pulse goes straight into the counter. A register ahead of it
+  // would make the loop five cycles, more than the spine's four entries cover.
+  logic [1:0][CREDIT_BITS-1:0] credit_sum;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      credit_sum[p] = credits[p] + CREDIT_BITS'(issue_credit[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= '0;
       for (int p = 0; p < 2; p++) begin
         credits[p] <= CREDIT_BITS'(wmc_pkg::SPINE_DEPTH);
       end
       issue_valid <= '0;
     end
     else begin
-      credit_q <= issue_credit;
       for (int p = 0; p < 2; p++) begin
-        credits[p] <= credits[p] - CREDIT_BITS'(go[p]) + CREDIT_BITS'(credit_q[p]);
+        credits[p] <= go[p] ? credit_sum[p] - 1'b1 : credit_sum[p];
       end
       issue_valid <= go;
     end

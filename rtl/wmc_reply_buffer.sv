@@ -22,7 +22,8 @@ module wmc_reply_buffer (
   input  logic [2:0]            read_entry,
   output logic [255:0]          read_data,
 
-  input  logic [3:0]            reserve_count,
+  input  logic [1:0]            reserve_take,
+  input  logic [1:0][2:0]       reserve_sectors,
   input  logic                  reserve_release,
   output logic [3:0]            reserve_free,
 
@@ -35,37 +36,15 @@ module wmc_reply_buffer (
   localparam int BITS       = 256 + 8 + 2;
 
   // --------------------------------------------------------------
-  // Reply input registers
+  // Reply inputs
   // --------------------------------------------------------------
 
-  logic [1:0]           in_valid;
+  // Replies go from the tile pins straight into the entries, which keeps
+  // the reservations a cycle shorter. The spine registers them already.
   logic [1:0][BITS-1:0] in_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= '0;
-    end
-    else begin
-      in_valid <= reply_valid;
-    end
-  end
-
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic            gated_clk;
-    logic [BITS-1:0] data_q;
-
-    wmc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (reply_valid[p]),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      data_q <= {reply_data[p], reply_tag[p], reply_sector[p]};
-    end
-
-    assign in_data[p] = data_q;
+    assign in_data[p] = {reply_data[p], reply_tag[p], reply_sector[p]};
   end
 
   // --------------------------------------------------------------
@@ -84,8 +63,8 @@ module wmc_reply_buffer (
 
   // Reservations keep the buffer from filling. Only a reply that was never
   // requested can find it full, and that one is dropped.
-  assign accept[0]  = in_valid[0] & (count < COUNT_BITS'(ENTRIES));
-  assign accept[1]  = in_valid[1] & (count + COUNT_BITS'(accept[0]) < COUNT_BITS'(ENTRIES));
+  assign accept[0]  = reply_valid[0] & (count < COUNT_BITS'(ENTRIES));
+  assign accept[1]  = reply_valid[1] & (count + COUNT_BITS'(accept[0]) < COUNT_BITS'(ENTRIES));
   assign second_ptr = write_ptr[PTR_BITS-1:0] + PTR_BITS'(accept[0]);
 
   always_ff @(posedge clk) begin
@@ -97,18 +76,22 @@ module wmc_reply_buffer (
     else begin
       write_ptr <= write_ptr + (PTR_BITS+1)'(accept[0]) + (PTR_BITS+1)'(accept[1]);
       read_ptr  <= read_ptr + (PTR_BITS+1)'(pop);
-      overflow  <= |(in_valid & ~accept);
+      overflow  <= |(reply_valid & ~accept);
     end
   end
 
+  // The data select uses the valid pin, not the accept, to keep the fill
+  // test off the data path. Nothing is written when port 0 is refused.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic            from_first;
     logic            from_second;
+    logic            first_data;
     logic            gated_clk;
     logic [BITS-1:0] data_q;
 
     assign from_first  = accept[0] & (write_ptr[PTR_BITS-1:0] == PTR_BITS'(e));
     assign from_second = accept[1] & (second_ptr == PTR_BITS'(e));
+    assign first_data  = reply_valid[0] & (write_ptr[PTR_BITS-1:0] == PTR_BITS'(e));
 
     wmc_clock_gate u_gate (
       .clk         (clk),
@@ -118,7 +101,7 @@ module wmc_reply_buffer (
     );
 
     always_ff @(posedge gated_clk) begin
-      data_q <= from_first ? in_data[0] : in_data[1];
+      data_q <= first_data ? in_data[0] : in_data[1];
     end
 
     assign entry[e] = data_q;
@@ -128,21 +111,23 @@ module wmc_reply_buffer (
   // Head register
   // --------------------------------------------------------------
 
-  // Slot, tag and sector of the next head are registered, from the entry or
-  // from a reply landing there now, to keep this mux off the scatter path
+  // Slot, tag and sector of the next head are registered, to keep this mux
+  // off the scatter path. When the buffer runs empty, the next head is the
+  // first reply arriving now.
   logic [PTR_BITS-1:0] next_entry;
+  logic                landing;
   logic [9:0]          head_info;
   logic [9:0]          next_info;
 
   assign next_entry = read_ptr[PTR_BITS-1:0] + PTR_BITS'(pop);
+  assign landing    = (count == COUNT_BITS'(pop));
 
   always_comb begin
-    next_info = entry[next_entry][9:0];
-    if (accept[0] && write_ptr[PTR_BITS-1:0] == next_entry) begin
-      next_info = in_data[0][9:0];
+    if (landing) begin
+      next_info = reply_valid[0] ? in_data[0][9:0] : in_data[1][9:0];
     end
-    else if (accept[1] && second_ptr == next_entry) begin
-      next_info = in_data[1][9:0];
+    else begin
+      next_info = entry[next_entry][9:0];
     end
   end
 
@@ -162,19 +147,31 @@ module wmc_reply_buffer (
   // Reservations
   // --------------------------------------------------------------
 
-  // A finished sector frees its reservation a cycle late, which keeps the
-  // scatter decision out of this adder and never overbooks the buffer.
-  logic [COUNT_BITS-1:0] reserved;
-  logic                  release_q;
+  // A finished sector frees its reservation at once. Every sum is formed
+  // ahead from the head sector counts, and the late issue and scatter
+  // decisions only select one of them.
+  logic [COUNT_BITS-1:0]           reserved;
+  logic [1:0][COUNT_BITS-1:0]      start;
+  logic [1:0][3:0][COUNT_BITS-1:0] sum;
+
+  assign start[0] = reserved;
+  assign start[1] = reserved - 1'b1;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      sum[r][0] = start[r];
+      sum[r][1] = start[r] + COUNT_BITS'(reserve_sectors[0]);
+      sum[r][2] = start[r] + COUNT_BITS'(reserve_sectors[1]);
+      sum[r][3] = start[r] + COUNT_BITS'(reserve_sectors[0]) + COUNT_BITS'(reserve_sectors[1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved  <= '0;
-      release_q <= 1'b0;
+      reserved <= '0;
     end
     else begin
-      reserved  <= reserved + reserve_count - COUNT_BITS'(release_q);
-      release_q <= reserve_release;
+      reserved <= sum[reserve_release][reserve_take];
     end
   end
 

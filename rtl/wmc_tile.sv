@@ -410,7 +410,8 @@ module wmc_tile #(
   // --------------------------------------------------------------
 
   logic [3:0]                      reserve_free;
-  logic [3:0]                      reserve_count;
+  logic [1:0]                      reserve_take;
+  logic [1:0][2:0]                 reserve_sectors;
   logic [1:0]                      issue_valid;
   logic [1:0][32:0]                issue_line;
   logic [1:0][3:0]                 issue_sectors;
@@ -418,33 +419,34 @@ module wmc_tile #(
   logic [1:0][7:0]                 issue_tag;
 
   wmc_issue_queue #(
-    .WIDTH         (WIDTH)
+    .WIDTH           (WIDTH)
   ) u_issue_queue (
-    .clk           (clk),
-    .rst_n         (rst_q_n),
-    .scan_en       (scan_en),
-    .rec_valid     (rec_valid),
-    .rec_close     (rec_close),
-    .rec_slot      (rec_slot),
-    .rec_pass      (rec_pass),
-    .rec_write     (rec_write),
-    .rec_alloc     (rec_alloc),
-    .rec_hit       (rec_hit),
-    .rec_merge     (rec_merge),
-    .rec_queue     (rec_queue),
-    .rec_line      (rec_line),
-    .rec_sectors   (rec_sectors),
-    .reserve_free  (reserve_free),
-    .reserve_count (reserve_count),
-    .release_valid (release_valid),
-    .release_entry (release_entry),
-    .slot_pending  (slot_pending),
-    .issue_valid   (issue_valid),
-    .issue_line    (issue_line),
-    .issue_sectors (issue_sectors),
-    .issue_write   (issue_write),
-    .issue_tag     (issue_tag),
-    .issue_credit  ({issue1_credit, issue0_credit})
+    .clk             (clk),
+    .rst_n           (rst_q_n),
+    .scan_en         (scan_en),
+    .rec_valid       (rec_valid),
+    .rec_close       (rec_close),
+    .rec_slot        (rec_slot),
+    .rec_pass        (rec_pass),
+    .rec_write       (rec_write),
+    .rec_alloc       (rec_alloc),
+    .rec_hit         (rec_hit),
+    .rec_merge       (rec_merge),
+    .rec_queue       (rec_queue),
+    .rec_line        (rec_line),
+    .rec_sectors     (rec_sectors),
+    .reserve_free    (reserve_free),
+    .reserve_take    (reserve_take),
+    .reserve_sectors (reserve_sectors),
+    .release_valid   (release_valid),
+    .release_entry   (release_entry),
+    .slot_pending    (slot_pending),
+    .issue_valid     (issue_valid),
+    .issue_line      (issue_line),
+    .issue_sectors   (issue_sectors),
+    .issue_write     (issue_write),
+    .issue_tag       (issue_tag),
+    .issue_credit    ({issue1_credit, issue0_credit})
   );
 
   assign issue0_valid   = issue_valid[0];
@@ -490,7 +492,8 @@ module wmc_tile #(
     .pop             (reply_pop),
     .read_entry      (reply_read_entry),
     .read_data       (reply_read_data),
-    .reserve_count   (reserve_count),
+    .reserve_take    (reserve_take),
+    .reserve_sectors (reserve_sectors),
     .reserve_release (reserve_release),
     .reserve_free    (reserve_free),
     .overflow        (reply_overflow)

@@ -189,9 +189,11 @@ module wmc_tile_tb #(
   int       delay_span = 8;
   int       port_delay [2] = '{0, 0};
   int       credit_delay [2] = '{0, 0};
+  int       credit_spread = 2;
+  int       issue_log [2][$];
   int       first_issue = -1;
   int       issue_cycle [logic [32:0]];
-  int       reply_cycle [logic [32:0]];
+  int       first_reply [logic [32:0]];
 
   always @(negedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -208,7 +210,8 @@ module wmc_tile_tb #(
           first_issue = cycle;
         end
         issue_cycle[issue_line[p]] = cycle;
-        credit_due[p].push_back(cycle + 1 + credit_delay[p] + $urandom_range(0, 2));
+        issue_log[p].push_back(cycle);
+        credit_due[p].push_back(cycle + 1 + credit_delay[p] + $urandom_range(0, credit_spread));
         if (lines[p].size() == 0) begin
           fail($sformatf("line %h on port %0d not expected", issue_line[p], p));
         end
@@ -256,7 +259,9 @@ module wmc_tile_tb #(
             end
           end
           reply_valid[p]  <= 1'b1;
-          reply_cycle[pending[p][pick].line] = cycle;
+          if (!first_reply.exists(pending[p][pick].line)) begin
+            first_reply[pending[p][pick].line] = cycle;
+          end
           reply_tag[p]    <= pending[p][pick].tag;
           reply_sector[p] <= 2'(sector);
           for (int w = 0; w < 8; w++) begin
@@ -587,9 +592,43 @@ module wmc_tile_tb #(
       wait_idle();
       credit_delay[0] = 0;
       port_delay[1]   = 0;
-      if (issue_cycle[base + 33'd5] <= reply_cycle[base + 33'd1]) begin
-        fail($sformatf("a one-sector load issued in cycle %0d, before the held sectors in %0d",
-                       issue_cycle[base + 33'd5], reply_cycle[base + 33'd1]));
+      // The first held sector to return frees the fourth entry
+      begin
+        int held_return;
+        held_return = first_reply[base + 33'd1];
+        if (first_reply[base + 33'd3] < held_return) begin
+          held_return = first_reply[base + 33'd3];
+        end
+        if (issue_cycle[base + 33'd5] <= held_return) begin
+          fail($sformatf("a one-sector load issued in cycle %0d, before a held sector returned in %0d",
+                         issue_cycle[base + 33'd5], held_return));
+        end
+      end
+    end
+
+    // Credit loop. The spine returns a credit two cycles after the issue
+    // register when it is not contended, and four credits must then carry
+    // one request a cycle. Eight store lines a warp, all on port 0.
+    begin
+      real credit_rate;
+      credit_delay[0] = 1;
+      credit_spread   = 0;
+      issue_log[0].delete();
+      for (int w = 0; w < 24; w++) begin
+        logic [32:0] base;
+        base = {$urandom, 1'b0};
+        for (int t = 0; t < THREADS; t++) begin
+          addr[t] = {base + 33'(2 * (t / 4)), 5'($urandom), 2'b00};
+        end
+        send_warp(1'b1, addr, '1);
+      end
+      wait_idle();
+      credit_delay[0] = 0;
+      credit_spread   = 2;
+      credit_rate = 160.0 / real'(issue_log[0][180] - issue_log[0][20]);
+      $display("FIGURE credit_loop_rate %0.2f", credit_rate);
+      if (credit_rate < 0.99) begin
+        fail($sformatf("port 0 sends %0.2f requests a cycle with two-cycle credits", credit_rate));
       end
     end
 
