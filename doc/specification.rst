@@ -490,20 +490,25 @@ The cache latency allowed at full rate is therefore C = 16 cycles.
 ---------------------------
 
 A reply entry is reserved from the selection of its request until its
-reservation is released, which takes 2 + C + 2 + s + 1 cycles for a sector of s
-return cycles: two to the cache port, two back into the buffer and one for the
-late release. This is 18 cycles at C = 12 and s = 1. Eight entries then sustain
-8 / 18 = 0.44 sectors a cycle. The two cache ports return two sectors a cycle
-for eight tiles, a quarter sector a cycle for each tile, so the buffer is not
-the limit when all tiles run. Keeping a lone tile's four-sector warps at the
-port rate would need about 20 entries, 3,200 more flip-flops a tile. The rates
-are stated in the next table and measured by the bench.
+reservation is released. That takes three cycles to the cache port (the tile
+issue register, the spine input register and the cache port register), C cycles
+in the cache, one in the spine's reply register, one to write the buffer, the
+return cycles of the sectors ahead of it and its own, and one for the registered
+release. A one-sector load at C = 12 holds its entry for 3 + 12 + 1 + 1 + 1 + 1
+= 19 cycles, so eight entries sustain 8 / 19 = 0.42 sectors a cycle. The two
+cache ports return two sectors a cycle for eight tiles, a quarter sector a cycle
+for each tile, so the buffer is not the limit when all tiles run. A lone tile's
+four-sector load holds its four entries for 3 + 12 + 1 + 1 + 3 + 1 = 21 cycles,
+and eight entries hold two such loads, so the tile takes one every 21 / 2 = 10.5
+cycles. Keeping a lone tile's four-sector warps at the port rate would need about
+20 entries, 3,200 more flip-flops a tile. The rates are stated in the next table
+and measured by the bench.
 
 =======================================================  ====================  ===========================
 Traffic                                                  Limit                 Warp interval
 =======================================================  ====================  ===========================
 one-sector warps, all tiles (workload, broadcasts)       SM port               4 cycles
-lone tile, 32 consecutive words of one line, C = 12      reply buffer, 8 / 18  about 9 cycles, at most 10
+lone tile, 32 consecutive words of one line, C = 12      reply buffer, 8 / 21  10.5 cycles, at most 11 
 transpose read, one line, each sector serving 4 groups   return port           16 cycles
 =======================================================  ====================  ===========================
 
@@ -515,11 +520,10 @@ every buffered word, and is not built.
 10.3 Credit depths
 ------------------
 
-A tile credit returns five cycles after it is spent: the issue register, the
-spine input register, the pop with its credit register, the tile's credit
-register and the counter update. With ``SPINE_DEPTH`` = 4 a tile alone sends
-at most four requests every five cycles on a port. The workload needs one
-request every four cycles from each tile, so the depth is kept.
+A tile credit returns four cycles after it is spent: the issue register, the
+spine input register, the pop with its credit register, and the tile's counter,
+which takes the returned credit into its next value. With ``SPINE_DEPTH`` = 4 a
+tile alone can therefore send one request every cycle on a port.
 
 A cache credit spent at the grant is usable again d + 3 cycles later, where d is
 the cycles from the request to the credit's return on ``cache<p>_req_credit``.
@@ -745,7 +749,7 @@ Run                 Content and checks
                     traffic running. An access in the first reg_clk cycle after the reset.
 ``reset_both``      Both resets at their minimum lengths from a random start state, with
                     different overlaps, followed by traffic and register accesses.
-``rates``           A lone tile's four-sector warps at a cache latency of 12 (at most 10 cycles a
+``rates``           A lone tile's four-sector warps at a cache latency of 12 (at most 11 cycles a
                     warp) and transpose reads (16 return cycles a warp).
 ``hazards``         Beats hitting lines allocated one and several cycles earlier while S5 stalls,
                     the table cleared while a beat waits, a four-sector load against a stream of

@@ -1013,8 +1013,8 @@ module wmc_tb;
     $display("FIGURE transpose_interval %0.2f", transpose);
 
     // limits of the specification
-    if (four_sector > 10.0)
-      fail($sformatf("lone tile: a four-sector warp every %0.2f cycles, the limit is 10", four_sector));
+    if (four_sector > 11.0)
+      fail($sformatf("lone tile: a four-sector warp every %0.2f cycles, the limit is 11", four_sector));
     if (transpose > 16.5)
       fail($sformatf("transpose: a warp every %0.2f cycles, the specification states 16", transpose));
   endtask
