@@ -1,0 +1,54 @@
+# ==============================================================
+# Makefile  Build, test and sign-off targets of the coalescer
+# ==============================================================
+
+SHELL := /bin/bash
+
+include tools/flow.mk
+include flow/rules.mk
+
+.PHONY: all layout unit bench model model-test lint ci ci-flow ci-signoff signoff clean
+
+all: layout
+
+layout: $(TILE)-place $(TOP)-place
+
+# --------------------------------------------------------------
+# Verification
+# --------------------------------------------------------------
+
+unit:
+	BUILD_DIR=build/unit/front tests/unit/front/run.sh
+	BUILD_DIR=build/unit/tile tests/unit/tile/run.sh
+	BUILD=build/unit/spine tests/unit/spine/run.sh
+
+bench:
+	BUILD=build/bench/verilator tb/run_bench.sh
+
+model-test:
+	python3 -m pytest -q model
+
+# Model checking of the protocol runs outside CI
+model:
+	model/murphi/run.sh
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+ci-signoff:
+	signoff run signoff/$(TILE).toml --only lock,design,bench --out build/signoff/$(TILE).ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/$(TOP).ci
+
+ci-flow: $(TILE)-place $(TILE)-check $(TILE)-equiv $(TILE)-early $(TOP)-synth $(TOP)-early
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+
+signoff: layout
+	signoff run signoff/$(TILE).toml
+	signoff run signoff/$(TOP).toml
+
+clean:
+	rm -rf build/$(TILE) build/$(TOP) build/signoff build/unit build/bench

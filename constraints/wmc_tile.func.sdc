@@ -1,0 +1,72 @@
+# ==============================================================
+# wmc_tile.func.sdc  Functional constraints of the coalescing tile
+# ==============================================================
+# Times in ps, capacitances in fF.
+
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------
+
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# OCV on cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# --------------------------------------------------------------
+# Test
+# --------------------------------------------------------------
+
+# Shift enable held off, because shift is timed in its own mode
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# --------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------
+
+set outside [at_mean_arrival clk]
+
+# SM request and return ports
+# 380 ps at the die edge plus 20 ps for the top's port buffer and its
+# few microns of wire to the tile pin
+set sm_inputs  [get_ports {sm_req_valid sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
+set sm_outputs [get_ports {sm_req_ready sm_rsp_*}]
+set_input_delay  {*}$outside -max 400 $sm_inputs
+set_input_delay  {*}$outside -min 0   $sm_inputs
+set_output_delay {*}$outside -max 400 $sm_outputs
+set_output_delay {*}$outside -min 0   $sm_outputs
+
+# Spine inputs: reset, enable, credits and replies
+# spine flop 60 ps plus 400 um of repeated top wire 260 ps plus 80 ps for
+# the reply bus drops to eight tiles
+set spine_inputs [get_ports {rst_n enable issue*_credit reply*}]
+set_input_delay {*}$outside -max 400 $spine_inputs
+set_input_delay {*}$outside -min 0   $spine_inputs
+
+# Spine outputs: issue requests, events and busy
+# 400 um of repeated top wire 260 ps plus 340 ps for the spine's input
+# register or event count logic, and the tile keeps 315 ps behind its flop
+set spine_outputs [get_ports {issue*_valid issue*_line* issue*_sectors* issue*_write issue*_tag* event_* busy}]
+set_output_delay {*}$outside -max 600 $spine_outputs
+set_output_delay {*}$outside -min 0   $spine_outputs
+
+# Scan ports, timed as spine ports
+set scan_ports_in  [get_ports {scan_en scan_in*}]
+set scan_ports_out [get_ports scan_out*]
+set_input_delay  {*}$outside -max 400 $scan_ports_in
+set_input_delay  {*}$outside -min 0   $scan_ports_in
+set_output_delay {*}$outside -max 600 $scan_ports_out
+set_output_delay {*}$outside -min 0   $scan_ports_out

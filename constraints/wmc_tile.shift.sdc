@@ -1,0 +1,48 @@
+# ==============================================================
+# wmc_tile.shift.sdc  Scan shift constraints of the coalescing tile
+# ==============================================================
+# Times in ps, capacitances in fF.
+
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# OCV on cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# --------------------------------------------------------------
+# Test
+# --------------------------------------------------------------
+
+# Shift enable held on: every flop takes its scan input and every clock
+# gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# --------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# --------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------
+
+# Every port gets a fifth of the shift period
+set outside [at_mean_arrival clk]
+set inputs  [delete_from_list [all_inputs] [get_ports clk]]
+set outputs [all_outputs]
+set_input_delay  {*}$outside -max 2000 $inputs
+set_input_delay  {*}$outside -min 0    $inputs
+set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -min 0    $outputs

@@ -1,0 +1,10 @@
+# ==============================================================
+# parasitics.tcl  Wire estimates for placement and repair
+# ==============================================================
+
+# Layer and signal values from the platform's correlation
+source $platform_dir/setRC.tcl
+
+# The platform's clock wire (51 ohm/um) is the thin lower metal. The tree
+# is routed on M5 and above (19 ohm/um), so estimates take M5.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,192 @@
+# ==============================================================
+# rules.mk  Flow stages, redone when their inputs change
+# ==============================================================
+# Needs tools/flow.mk for the tool commands.
+
+TILE            := wmc_tile
+TILE_BUILD      := build/$(TILE)
+TILE_FLOW       := flow/$(TILE)
+TILE_SDC        := constraints/$(TILE).func.sdc
+TILE_RTL        ?= rtl/wmc_pkg.sv $(filter-out rtl/wmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_PARAMETERS ?=
+FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl))
+SLOW_LIBS        = $(shell echo 'source flow/common/platform.tcl; puts $$slow_libs' | tclsh)
+
+.PHONY: FORCE $(TILE)-synth $(TILE)-floorplan $(TILE)-scan $(TILE)-pdn $(TILE)-place \
+        $(TILE)-equiv $(TILE)-check $(TILE)-early
+
+# --------------------------------------------------------------
+# Content digests
+# --------------------------------------------------------------
+
+# A digest file is rewritten only when the content of its inputs, or the
+# words given, differ from the last run, so a stage that depends on it is
+# redone on content and never on dates alone.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one stage into its log, and show the end of the log on a failure.
+# The third argument names the level's build folder, the tile's if empty.
+define run_stage
+	@mkdir -p $(or $(3),$(TILE_BUILD))/logs $(or $(3),$(TILE_BUILD))/reports
+	@echo "$(notdir $(or $(3),$(TILE_BUILD))) $(1)"
+	@$(2) > $(or $(3),$(TILE_BUILD))/logs/$(1).log 2>&1 || { tail -25 $(or $(3),$(TILE_BUILD))/logs/$(1).log; exit 1; }
+endef
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+
+$(TILE_BUILD)/digests/synth: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) flow/common/platform.tcl FORCE
+	$(call digest,$(TILE_RTL) $(TILE_PARAMETERS) $(SYNTH_TOOL))
+
+$(TILE_BUILD)/synth/$(TILE).v: $(TILE_BUILD)/digests/synth
+	$(call run_stage,synth,SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
+	    SYNTH_OUT=$(TILE_BUILD)/synth SYNTH_PLATFORM=flow/common/platform.tcl \
+	    SYNTH_PARAMETERS="$(TILE_PARAMETERS)" $(SYNTH_COMMAND))
+
+$(TILE)-synth: $(TILE_BUILD)/synth/$(TILE).v
+
+# --------------------------------------------------------------
+# Floorplan, scan, grid, placement
+# --------------------------------------------------------------
+
+$(TILE_BUILD)/digests/floorplan: $(TILE_BUILD)/synth/$(TILE).v $(TILE_SDC) $(TILE_FLOW)/floorplan.tcl \
+        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/digests/floorplan
+	$(call run_stage,floorplan,FLOW_NETLIST=$(TILE_BUILD)/synth/$(TILE).v FLOW_SDC=$(TILE_SDC) \
+	    FLOW_OUTPUT=$(TILE_BUILD)/1_floorplan $(LAYOUT_COMMAND) $(TILE_FLOW)/floorplan.tcl)
+
+$(TILE_BUILD)/digests/scan: $(TILE_BUILD)/1_floorplan.odb $(TILE_FLOW)/scan.tcl \
+        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TILE_BUILD)/2_scan.odb: $(TILE_BUILD)/digests/scan
+	$(call run_stage,scan,FLOW_INPUT=$(TILE_BUILD)/1_floorplan FLOW_OUTPUT=$(TILE_BUILD)/2_scan \
+	    $(LAYOUT_COMMAND) $(TILE_FLOW)/scan.tcl)
+
+$(TILE_BUILD)/digests/pdn: $(TILE_BUILD)/2_scan.odb $(TILE_FLOW)/pdn.tcl \
+        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/digests/pdn
+	$(call run_stage,pdn,FLOW_INPUT=$(TILE_BUILD)/2_scan FLOW_OUTPUT=$(TILE_BUILD)/3_pdn \
+	    $(LAYOUT_COMMAND) $(TILE_FLOW)/pdn.tcl)
+
+$(TILE_BUILD)/digests/place: $(TILE_BUILD)/3_pdn.odb $(TILE_SDC) $(TILE_FLOW)/place.tcl \
+        $(TILE_FLOW)/scan_chains.tcl $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/digests/place
+	$(call run_stage,place,FLOW_INPUT=$(TILE_BUILD)/3_pdn FLOW_OUTPUT=$(TILE_BUILD)/4_place \
+	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BUILD)/reports $(LAYOUT_COMMAND) $(TILE_FLOW)/place.tcl)
+
+$(TILE)-floorplan: $(TILE_BUILD)/1_floorplan.odb
+$(TILE)-scan:      $(TILE_BUILD)/2_scan.odb
+$(TILE)-pdn:       $(TILE_BUILD)/3_pdn.odb
+$(TILE)-place:     $(TILE_BUILD)/4_place.odb
+
+# --------------------------------------------------------------
+# Checks of the placed tile
+# --------------------------------------------------------------
+
+$(TILE)-check: $(TILE_BUILD)/4_place.odb
+	python3 scripts/check_floorplan.py $(TILE) $(TILE_BUILD)/4_place.def
+
+$(TILE)-early: $(TILE_BUILD)/4_place.odb
+	signoff run signoff/$(TILE).toml --early $(TILE_BUILD)/4_place.def
+
+$(TILE)-equiv: $(TILE_BUILD)/4_place.odb
+	$(call run_stage,equiv,EQUIV_TOP=$(TILE) EQUIV_RTL="$(TILE_RTL)" EQUIV_PARAMETERS="$(TILE_PARAMETERS)" \
+	    EQUIV_NETLIST=$(TILE_BUILD)/4_place.v EQUIV_STAGES=$(TILE_BUILD)/synth/stages \
+	    EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_CLOCKS=clk EQUIV_SCAN_OUTPUTS=scan_out \
+	    EQUIV_DIR=$(TILE_BUILD)/equiv $(EQUIV_COMMAND))
+
+# ==============================================================
+# Top level
+# ==============================================================
+
+TOP             := wmc_top
+TOP_BUILD       := build/$(TOP)
+TOP_FLOW        := flow/$(TOP)
+TOP_SDC         := constraints/$(TOP).func.sdc
+TOP_RTL         ?= $(TILE_RTL)
+TOP_MACRO_LEFS  ?= $(TILE_BUILD)/$(TILE).lef
+TOP_MACRO_LIBS  ?= $(TILE_BUILD)/$(TILE)_ss.lib
+TOP_ENV          = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-place $(TOP)-check $(TOP)-early
+
+# --------------------------------------------------------------
+# Synthesis, with the tile as a box
+# --------------------------------------------------------------
+
+$(TOP_BUILD)/digests/synth: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/platform.tcl FORCE
+	$(call digest,$(TOP_RTL) $(TILE) $(SYNTH_TOOL))
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/digests/synth
+	$(call run_stage,synth,SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	    SYNTH_BLACKBOXES=$(TILE) SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_PLATFORM=flow/common/platform.tcl \
+	    $(SYNTH_COMMAND),$(TOP_BUILD))
+
+$(TOP)-synth: $(TOP_BUILD)/synth/$(TOP).v
+
+# CI does not place the top, so its early check reads the netlist
+$(TOP)-early: $(TOP_BUILD)/synth/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/$(TOP).v
+
+# --------------------------------------------------------------
+# Floorplan, scan, grid, placement
+# --------------------------------------------------------------
+
+$(TOP_BUILD)/digests/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_MACRO_LEFS) $(TOP_SDC) \
+        $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/digests/floorplan
+	$(call run_stage,floorplan,$(TOP_ENV) FLOW_NETLIST=$(TOP_BUILD)/synth/$(TOP).v FLOW_SDC=$(TOP_SDC) \
+	    FLOW_OUTPUT=$(TOP_BUILD)/1_floorplan $(LAYOUT_COMMAND) $(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD))
+
+$(TOP_BUILD)/digests/scan: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/settings.tcl \
+        $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/digests/scan
+	$(call run_stage,scan,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/1_floorplan FLOW_OUTPUT=$(TOP_BUILD)/2_scan \
+	    $(LAYOUT_COMMAND) $(TOP_FLOW)/scan.tcl,$(TOP_BUILD))
+
+$(TOP_BUILD)/digests/pdn: $(TOP_BUILD)/2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl \
+        $(TOP_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/digests/pdn
+	$(call run_stage,pdn,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/2_scan FLOW_OUTPUT=$(TOP_BUILD)/3_pdn \
+	    $(LAYOUT_COMMAND) $(TOP_FLOW)/pdn.tcl,$(TOP_BUILD))
+
+$(TOP_BUILD)/digests/bump_sources: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/bump_sources.tcl FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/digests/bump_sources
+	$(call run_stage,bump_sources,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/3_pdn FLOW_OUTPUT=$@ \
+	    $(LAYOUT_COMMAND) $(TOP_FLOW)/bump_sources.tcl,$(TOP_BUILD))
+
+$(TOP_BUILD)/digests/place: $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(TOP_FLOW)/place.tcl \
+        $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/digests/place
+	$(call run_stage,place,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/3_pdn FLOW_OUTPUT=$(TOP_BUILD)/4_place \
+	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports $(LAYOUT_COMMAND) $(TOP_FLOW)/place.tcl,$(TOP_BUILD))
+
+$(TOP)-floorplan: $(TOP_BUILD)/1_floorplan.odb
+$(TOP)-scan:      $(TOP_BUILD)/2_scan.odb
+$(TOP)-pdn:       $(TOP_BUILD)/3_pdn.odb
+$(TOP)-place:     $(TOP_BUILD)/4_place.odb
+
+$(TOP)-check: $(TOP_BUILD)/4_place.odb
+	python3 scripts/check_floorplan.py $(TOP) $(TOP_BUILD)/4_place.def --lef $(TOP_MACRO_LEFS)
