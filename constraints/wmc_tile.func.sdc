@@ -50,23 +50,28 @@ set_output_delay {*}$outside -max 400 $sm_outputs
 set_output_delay {*}$outside -min 0   $sm_outputs
 
 # Spine inputs: reset, enable, credits and replies
-# spine flop 60 ps plus 400 um of repeated top wire 260 ps plus 80 ps for
-# the reply bus drops to eight tiles
+# Every spine-edge signal runs flop to flop. A reply is written straight
+# into its buffer entry, so the tile keeps 315 ps behind its pin for the
+# write decode, and the spine 600 ps for its flop and the reply bus.
 set spine_inputs [get_ports {rst_n enable issue*_credit reply*}]
-set_input_delay {*}$outside -max 400 $spine_inputs
+set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min 0   $spine_inputs
 
 # Spine outputs: issue requests, events and busy
-# 400 um of repeated top wire 260 ps plus 340 ps for the spine's input
-# register or event count logic, and the tile keeps 315 ps behind its flop
+# The tile keeps 250 ps from its clock to the pin, the spine the rest
 set spine_outputs [get_ports {issue*_valid issue*_line* issue*_sectors* issue*_write issue*_tag* event_* busy}]
-set_output_delay {*}$outside -max 600 $spine_outputs
+set_output_delay {*}$outside -max 665 $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 
-# Scan ports, timed as spine ports
-set scan_ports_in  [get_ports {scan_en scan_in*}]
+# Scan ports
+# scan_en is held at 0 in this mode and only reaches the flops through
+# its buffer tree, so it keeps the 400 ps of the SM ports. Chain ends are
+# timed as spine ports.
+set_input_delay  {*}$outside -max 400 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set scan_ports_in  [get_ports scan_in*]
 set scan_ports_out [get_ports scan_out*]
-set_input_delay  {*}$outside -max 400 $scan_ports_in
+set_input_delay  {*}$outside -max 600 $scan_ports_in
 set_input_delay  {*}$outside -min 0   $scan_ports_in
-set_output_delay {*}$outside -max 600 $scan_ports_out
+set_output_delay {*}$outside -max 665 $scan_ports_out
 set_output_delay {*}$outside -min 0   $scan_ports_out

@@ -570,17 +570,18 @@ The top's budgets are 380 ps on the SM ports, 470 ps on the cache ports and
 port registers. The SM ports connect straight to tile pins, so the tile's SM
 budget is the top's 380 ps plus the top wire from the die edge to the tile pin.
 That wire is a few microns long, because the tile pins lie straight under the
-die pins, and 10 ps is allowed for it.
+die pins, and 20 ps is allowed for it and the top's port buffer.
 
-Every signal between a tile and the spine is registered at both ends. The tile
-keeps 250 ps for its own part, from its clock to the output pin or from the
-input pin to the setup of its flip-flop. The spine has the remaining
-943 - 28 - 250 = 665 ps. Its longest such path is the reply bus from the
-east-end register to tiles 0 and 4, which crosses most of the die width with no
-logic. The issue signals end in the spine input register beside the tile, and
-the long path from there through the buffer and arbiter to the cache port
-register lies inside the spine. Global routing and placed timing of the top
-confirm the split. The budgets are listed in the next table.
+Every signal between a tile and the spine is registered at both ends. On its
+outputs the tile keeps 250 ps, from its clock to the output pin, and the spine
+has the remaining 943 - 28 - 250 = 665 ps. On its inputs the tile keeps 315 ps,
+because a reply is written straight into its buffer entry behind a write
+decode, and the spine has 600 ps. The spine's longest such path is the reply
+bus from the east-end register to tiles 0 and 4, which crosses most of the die
+width with no logic. The issue signals end in the spine input register beside
+the tile, and the long path from there through the buffer and arbiter to the
+cache port register lies inside the spine. Global routing and placed timing of
+the top check the split. The budgets are listed in the next table.
 
 =================================  ==========  ==========
 Boundary                           Input ps    Output ps
@@ -588,8 +589,8 @@ Boundary                           Input ps    Output ps
 top, SM ports                      380         380
 top, cache ports                   470         470
 top, register port                 2500        2500
-tile, SM ports                     390         390
-tile, spine edge                   665         665
+tile, SM ports                     400         400
+tile, spine edge                   600         665
 =================================  ==========  ==========
 
 11 Floorplan

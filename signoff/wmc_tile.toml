@@ -38,49 +38,79 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "issue*_credit"
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
+input_ns  = [0.0, 0.60]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "issue*"
 modes     = ["func"]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.665]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "reply*"
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
+input_ns  = [0.0, 0.60]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "enable"
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
+input_ns  = [0.0, 0.60]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
+input_ns  = [0.0, 0.60]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "event_*"
 modes     = ["func"]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.665]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "busy"
 modes     = ["func"]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.665]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.665]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan*"
+modes     = ["func"]
+input_ns  = [0.0, 0.60]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Shift at 10 ns gives every port a fifth of the period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
