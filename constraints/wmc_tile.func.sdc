@@ -30,7 +30,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers and loads
 # --------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Left out when the tile's timing views are written, because the view
+# would count the driver into every arc
+if {![info exists ::env(FLOW_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # --------------------------------------------------------------

@@ -12,7 +12,7 @@ TILE_PARAMETERS ?=
 FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl))
 SLOW_LIBS        = $(shell echo 'source flow/common/platform.tcl; puts $$slow_libs' | tclsh)
 
-.PHONY: FORCE $(TILE)-synth $(TILE)-floorplan $(TILE)-scan $(TILE)-pdn $(TILE)-place \
+.PHONY: FORCE $(TILE)-views $(TILE)-synth $(TILE)-floorplan $(TILE)-scan $(TILE)-pdn $(TILE)-place \
         $(TILE)-equiv $(TILE)-check $(TILE)-early
 
 # --------------------------------------------------------------
@@ -90,6 +90,25 @@ $(TILE)-floorplan: $(TILE_BUILD)/1_floorplan.odb
 $(TILE)-scan:      $(TILE_BUILD)/2_scan.odb
 $(TILE)-pdn:       $(TILE_BUILD)/3_pdn.odb
 $(TILE)-place:     $(TILE_BUILD)/4_place.odb
+
+# --------------------------------------------------------------
+# Views of the tile for the top
+# --------------------------------------------------------------
+
+TILE_VIEWS_FROM := $(TILE_BUILD)/4_place
+
+$(TILE_BUILD)/digests/views: $(TILE_VIEWS_FROM).odb $(TILE_SDC) $(TILE_FLOW)/views.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(TILE_VIEWS_FROM))
+
+$(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_ss.lib: $(TILE_BUILD)/digests/views
+	$(call run_stage,views_ss,FLOW_CORNER=SS FLOW_INPUT=$(TILE_VIEWS_FROM) FLOW_OUTPUT=$(TILE_BUILD)/$(TILE) \
+	    FLOW_SDC=$(TILE_SDC) $(LAYOUT_COMMAND) $(TILE_FLOW)/views.tcl)
+
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/digests/views
+	$(call run_stage,views_$*,FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_INPUT=$(TILE_VIEWS_FROM) \
+	    FLOW_OUTPUT=$(TILE_BUILD)/$(TILE) FLOW_SDC=$(TILE_SDC) $(LAYOUT_COMMAND) $(TILE_FLOW)/views.tcl)
+
+$(TILE)-views: $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_ss.lib $(TILE_BUILD)/$(TILE)_tt.lib $(TILE_BUILD)/$(TILE)_ff.lib
 
 # --------------------------------------------------------------
 # Checks of the placed tile

@@ -1,0 +1,45 @@
+# ==============================================================
+# views.tcl  Tile abstract and timing view of one corner
+# ==============================================================
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+
+# --------------------------------------------------------------
+# Libraries of the corner
+# --------------------------------------------------------------
+
+set corner $::env(FLOW_CORNER)
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lib [platform_libs $corner] {
+    read_liberty $lib
+}
+
+read_db $::env(FLOW_INPUT).odb
+
+# --------------------------------------------------------------
+# Abstract
+# --------------------------------------------------------------
+
+# Written with the slow corner, once for all corners
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT).lef
+}
+
+# --------------------------------------------------------------
+# Timing view
+# --------------------------------------------------------------
+
+# One corner a session, because with several corners loaded the fast view
+# takes the slow clock-to-output and hides hold misses at the top. The
+# port driver is left out of the SDC here, as it would be counted into
+# every arc of the view.
+set ::env(FLOW_TIMING_VIEW) 1
+read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+estimate_parasitics -placement
+
+set view [string tolower $corner]
+write_timing_model -library_name wmc_tile_$view $::env(FLOW_OUTPUT)_$view.lib
