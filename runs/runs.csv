@@ -1,0 +1,11 @@
+run,level,stage,commit,sort_width,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,slvt_pct,note
+r01a,wmc_tile,synthesis,a609e7f,8,50152,6846,,,,,,,,first synthesis of the full tile RTL; SS LVT only
+r01b,wmc_tile,synthesis,a609e7f,4,33579,,,,,,,,,same RTL at sort width 4
+r02,wmc_tile,placement,a2007da,8,57798,9090,52.3,45.9,0,,,,2.7,first full-size placement with scan flops and 97 clock gates; ideal clocks
+r02b,wmc_tile,placement,a2007da,4,,5493,,50.8,0,,,,,same flow at sort width 4; die 106.2 x 123.9 um
+r03a,wmc_tile,placement,251dc4c,8,,,,-59.9,,,,,,spine-edge budgets at 665 ps put scan_en (fanout 12040) in a 250 ps window
+r03b,wmc_tile,placement,251dc4c,8,,,,-6.7,,,,,,scan_en back to 400 ps; reply0_valid write decode misses at 665 ps
+r03c,wmc_tile,placement,251dc4c,8,57172,9090,51.9,31.1,0,,,,4.2,spine inputs at 600 ps and outputs at 665 ps
+r04a,wmc_top,placement,ee39a7b,8,17117,,11,-24.6,-202,8.9,0,,,stand-in tile views; tile issue output to arbiter to cache register misses
+r04b,wmc_top,global route,ee39a7b,8,17117,,,,,,0,,,stand-in tile views; 649 mm of wire
+r05,wmc_top,placement,8e17e73,8,,148690,12.6,-20.8,-1406,9.3,,,,real tile views after the spine input register; cache port register placed mid-spine
