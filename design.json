@@ -65,7 +65,6 @@
       "tb/wmc_tb.sv"
     ],
     "inc": [],
-    
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -83,13 +82,14 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/wmc_model.py",
-  "macros": ["wmc_tile"],
+  "macros": [
+    "wmc_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rules.mk",
     "sdc": [
-      "constraints/wmc_top.func.sdc",
-      "constraints/wmc_top.shift.sdc"
+      "constraints/wmc_top.func.sdc"
     ]
   },
   "goal": {

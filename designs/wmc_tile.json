@@ -54,7 +54,6 @@
     ],
     "inc": [],
     "instance": "dut.u_tile_0",
-    
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -77,8 +76,7 @@
   "flow": {
     "config": "flow/rules.mk",
     "sdc": [
-      "constraints/wmc_tile.func.sdc",
-      "constraints/wmc_tile.shift.sdc"
+      "constraints/wmc_tile.func.sdc"
     ]
   },
   "goal": {

@@ -226,9 +226,10 @@ path.
 ``sm<i>_rsp_valid`` is high for one cycle for each delivered thread group. In
 that cycle ``sm<i>_rsp_mask`` names the delivered lanes, ``sm<i>_rsp_group`` the
 group, lane j of ``sm<i>_rsp_data`` the word of thread ``8 group + j`` and
-``sm<i>_rsp_tag`` the warp's SM tag. Lanes outside the mask, and every field
-while valid is low, are not defined. The port has no ready, and the SM must take
-every cycle.
+``sm<i>_rsp_tag`` the warp's SM tag. Lanes outside the mask are not defined.
+While valid is low the mask is 0, and data, group and tag keep the values of
+the last delivered group, so an idle port does not toggle. The port has no
+ready, and the SM must take every cycle.
 
 Within the cache's contract every active thread of a load warp is delivered
 exactly once. The tile delivers one sector at a time, in the order in which its
@@ -246,7 +247,8 @@ at the return port.
 ------------
 
 ``cache<p>_req_valid`` is high for one cycle for each request, and the other
-fields are valid in that cycle. A port carries at most one request a cycle, and
+fields are valid in that cycle. While valid is low the line, sector mask, write
+flag and tag of the port are 0. A port carries at most one request a cycle, and
 only lines with ``line[0]`` equal to p. The sector mask is never 0. For a load
 it names the sectors to return, and for a store the sectors written. There is no
 ready, and a request is sent only against a credit.

@@ -123,3 +123,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches four chains by location; the RTL ties scan_out low"
+
+# --------------------------------------------------------------
+# Every other port, clock included
+# --------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
