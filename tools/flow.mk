@@ -26,6 +26,7 @@ LAYOUT_COMMAND  = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
 SIMULATOR     := poppy
 SIMULATE       = $(SIMULATOR) sim
+FOUR_STATE_COMMAND = tools/four_state.sh
 
 # --------------------------------------------------------------
 # Equivalence

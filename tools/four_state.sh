@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ==============================================================
+# four_state.sh  Bench runs in the four-state simulator
+# ==============================================================
+# A run fails on any $error or failed assertion (the simulator exits 1), or
+# when its last verdict line is not BENCH PASS. The bench itself fails when a
+# control output is unknown after reset.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${OUT:-build/four_state}
+mkdir -p "$out"
+
+# --------------------------------------------------------------
+# File list
+# --------------------------------------------------------------
+
+list=$out/files.f
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$list"
+ls tests/models/*.sv >> "$list"
+grep -v '^//' tb/bench.f >> "$list"
+
+# --------------------------------------------------------------
+# Runs: from X, and from two random start states
+# --------------------------------------------------------------
+
+runs=(
+  "x         +test=workload"
+  "x         +test=reset_core"
+  "x         +test=reset_both"
+  "random:7  +test=reset_both"
+  "random:11 +test=reset_reg"
+)
+
+failed=0
+for entry in "${runs[@]}"; do
+  read -r start plusargs <<< "$entry"
+  options=()
+  if [ "$start" != x ]; then
+    options=(--two-state="$start" --two-state-module wmc_top)
+  fi
+  name=$(echo "$start.$plusargs" | sed 's/+//g; s/:/_/g; s/ /,/g')
+  log=$out/$name.log
+  poppy sim -f "$list" --threads 4 --top wmc_tb --seed 1 "${options[@]}" $plusargs +period_ns=0.943 > "$log" 2>&1
+  status=$?
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
+    printf 'pass  %-32s\n' "$name"
+  else
+    printf 'FAIL  %-32s exit %d, %s\n' "$name" "$status" "${verdict:-no verdict}"
+    grep -m3 -E 'ERROR|Error|error' "$log"
+    failed=$((failed + 1))
+  fi
+done
+echo "four-state: $((${#runs[@]} - failed)) passed, $failed failed"
+[ "$failed" -eq 0 ]
