@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/rules.mk
 
-.PHONY: all layout unit bench model model-test lint ci ci-flow ci-signoff signoff clean
+.PHONY: all layout unit bench four-state model model-test lint ci ci-flow ci-signoff signoff clean
 
 all: layout
 
@@ -24,6 +24,9 @@ unit:
 
 bench:
 	BUILD=build/bench/verilator tb/run_bench.sh
+
+four-state:
+	$(FOUR_STATE_COMMAND)
 
 model-test:
 	python3 -m pytest -q model
