@@ -34,3 +34,11 @@ the FF corner, routing and IR drop were not run. A rough grid analysis with an
 activity of 0.5 on every net gave 52 mW a tile and a drop of 2.75 % on VDD and
 4.08 % on VSS with straps at 10.8 um, against the tile's share of 0.8 %. The
 strap pitch is therefore open until the power-virus activity is applied.
+
+The flow's own checks were each run once on a bad input, and each stopped the
+flow with exit 1: an SDC that names a port that does not exist (the floorplan
+stage, STA-0366), an SDC without the output delay on ``busy`` (``check_setup``
+in the place stage), a flop fixed onto a tap off the site grid
+(``check_placement``, DPL-0033), a grid with the VDD M5 straps removed
+(``check_power_grid``, PSM-0069), and a DEF with ``sm_req_addr[0]`` moved to the
+south edge (``scripts/check_floorplan.py``, one miss on the SM pin side).
