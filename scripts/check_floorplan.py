@@ -10,6 +10,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from check_floorplan_top import check_top
+
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = ROOT / "flow" / "common" / "platform.tcl"
 
@@ -67,6 +69,7 @@ class Design:
         self.pins = {}          # name -> (layer, x, y)
         self.nets = {}          # name -> [(instance or PIN, pin)]
         self.wire_layers = set()
+        self.path = None
 
 
 def unescape(name):
@@ -75,6 +78,7 @@ def unescape(name):
 
 def read_def(path):
     design = Design()
+    design.path = path
     section = None
     statement = ""
     for line in Path(path).read_text().splitlines():
@@ -293,7 +297,7 @@ def check_pins_on_edge(report, design, label, names, edge, share_start, share_en
 # Levels
 # --------------------------------------------------------------
 
-def check_wmc_tile(report, design, settings, sizes):
+def check_wmc_tile(report, design, settings, sizes, lefs):
     check_placed(report, design)
     check_utilization(report, design, sizes, 100 * float(settings["core_utilization"]), 2.0)
 
@@ -321,8 +325,19 @@ def check_wmc_tile(report, design, settings, sizes):
     check_chains(report, design, scan_flops, int(settings["scan_chains"]), "scan_in", "scan_out")
 
 
+def check_wmc_top(report, design, settings, sizes, lefs):
+    check_placed(report, design)
+    faults = check_top(design.path, lefs)
+    report.check(not faults, "top rules", f"{len(faults)} faults" + (f" ({faults[0]})" if faults else ""))
+    for fault in faults[1:20]:
+        print(f"      {fault}")
+    check_taps(report, design, settings["tap_cell"])
+    check_scan_flops(report, design, "SDFH")
+
+
 LEVELS = {
     "wmc_tile": check_wmc_tile,
+    "wmc_top": check_wmc_top,
 }
 
 
@@ -343,7 +358,7 @@ def main():
     design = read_def(arguments.def_file)
 
     report = Report()
-    LEVELS[arguments.level](report, design, settings, sizes)
+    LEVELS[arguments.level](report, design, settings, sizes, lefs)
     if report.misses:
         print(f"{arguments.level}: {len(report.misses)} misses: {', '.join(report.misses)}")
         return 1

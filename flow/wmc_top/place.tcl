@@ -20,6 +20,13 @@ read_constraints $env(FLOW_SDC)
 # The layout leaves the shift enable free, so that it gets a buffer tree
 # and the shift paths are timed and repaired with the functional ones.
 unset_case_analysis [get_ports scan_en]
+
+# Sign-off holds scan_en at 0 in func and times it only in shift, at 10 ns.
+# Here it is timed on the core clock just to get its buffer tree and the
+# shift hold repair, so its 380 ps port budget is dropped to let the tree
+# take the whole core period. Paths from scan_en then no longer drive
+# setup repair, and the tree still stays within a tenth of the shift period.
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 source [file join [file dirname [info script]] .. common parasitics.tcl]
 set_dont_use $layout_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -36,6 +43,68 @@ foreach port [$block getBTerms] {
     if {[string match sm* [$port getName]]} {
         [$port getNet] setDoNotTouch 1
     }
+}
+
+# --------------------------------------------------------------
+# Spine fences
+# --------------------------------------------------------------
+
+# Fence the flops of a spine unit into one box. Only the flops keep their
+# unit's name in the flat netlist, so their logic and any repair buffer
+# stay free and settle just outside the fence.
+proc fence_units {name box patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        error "fence $name: no cell matches $patterns"
+    }
+    puts "fence $name: $count cells"
+}
+
+set core        [$block getCoreArea]
+set spine_south [[[$block findInst u_tile_4] getBBox] yMax]
+set spine_north [[[$block findInst u_tile_0] getBBox] yMin]
+set fence_south [expr {$spine_south + round($tile_row_halo * $dbu)}]
+set fence_north [expr {$spine_north - round($tile_row_halo * $dbu)}]
+
+# Cache port registers, arbiters and credit counters at the east end,
+# beside the cache pins. The reply registers stay out of the fence. Packed
+# against its edge with the rest, they overflowed global routing there and
+# their nets took detours of several hundred um. Left free, the reply data
+# and tag registers are placed within 80 um of the cache pins.
+set port_fence_west [expr {[$core xMax] - round($port_fence_width * $dbu)}]
+fence_units cache_ports [list $port_fence_west $fence_south [$core xMax] $fence_north] {
+    {u_spine.g_port\[?\].sent*}
+    {u_spine.g_port\[?\].u_arbiter.*}
+    {u_spine.g_port\[?\].u_credits.*}
+}
+
+# Register block, event counters and the core reset synchronizer at the
+# west end, around the keep-out and beside the register and clock pins
+set keep_out_east [$core xMin]
+foreach blockage [$block getBlockages] {
+    set keep_out_east [expr {max($keep_out_east, [[$blockage getBBox] xMax])}]
+}
+set register_fence_east [expr {$keep_out_east + round($register_fence_reach * $dbu)}]
+fence_units register_block [list [$core xMin] $fence_south $register_fence_east $fence_north] {
+    {u_spine.u_register_port.*}
+    {u_spine.u_registers.*}
+    {u_spine.u_counters.*}
+    {u_spine.u_core_reset_sync.*}
 }
 
 # --------------------------------------------------------------

@@ -64,3 +64,8 @@ set m8_m9_cut_pitch   0.114
 
 set place_density 0.60
 set setup_margin  0
+
+# Fence widths along the spine, from the core's east edge and from the
+# keep-out's east edge
+set port_fence_width      24.0
+set register_fence_reach  30.0
