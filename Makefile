@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/rules.mk
 
-.PHONY: all layout unit bench four-state model model-test lint ci ci-flow ci-signoff signoff clean
+.PHONY: pictures all layout unit bench four-state model model-test lint ci ci-flow ci-signoff signoff clean
 
 all: layout
 
@@ -55,3 +55,18 @@ signoff: layout
 
 clean:
 	rm -rf build/$(TILE) build/$(TOP) build/signoff build/unit build/bench
+
+# --------------------------------------------------------------
+# Pictures for the documents
+# --------------------------------------------------------------
+
+# Drawn by OpenROAD, since the router draws none. Below 0.25 um a pixel
+# the spine's cells are no longer drawn.
+PICTURE_RESOLUTION ?= 0.25
+
+doc/images/top_place.png: $(TOP_BUILD)/4_place.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/4_place.def PICTURE_LEFS="$(TOP_MACRO_LEFS)" \
+	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$@ openroad -exit -no_splash scripts/layout_picture.tcl
+
+pictures: doc/images/top_place.png
