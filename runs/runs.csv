@@ -9,3 +9,7 @@ r03c,wmc_tile,placement,251dc4c,8,57172,9090,51.9,31.1,0,,,,4.2,spine inputs at 
 r04a,wmc_top,placement,ee39a7b,8,17117,,11,-24.6,-202,8.9,0,,,stand-in tile views; tile issue output to arbiter to cache register misses
 r04b,wmc_top,global route,ee39a7b,8,17117,,,,,,0,,,stand-in tile views; 649 mm of wire
 r05,wmc_top,placement,8e17e73,8,,148690,12.6,-20.8,-1406,9.3,,,,real tile views after the spine input register; cache port register placed mid-spine
+r06,wmc_top,placement,4edb128,8,,,,56.4,0,25.7,,,,east fence for cache-port registers and arbiters; west fence for the register block
+r06b,wmc_top,global route,4edb128,8,,,,39.3,0,,0,,,tightest gcell 106 % on the west fence edge
+r06c,wmc_top,global route,4edb128,8,,,,-404,,,148,,,scratch: reply registers fenced east too; reply nets detoured; not kept
+r06d,wmc_top,global route,4edb128,8,,,,-50,,,2325,,,scratch: request buffers of tiles 0 and 4 fenced under their tiles; not kept
