@@ -621,12 +621,19 @@ The first synthesis of the tile gave 50,152 cells, 12,313 of them flip-flops,
 and 6,846 um2 of cell area at SS before layout, about twice the estimate. The
 tile outline, and with it the die, grows to match, keeping the 52 %
 utilization, the 10 um channels, the 50 um spine and the ratio of about 3:2.
+The first full placement gives a tile of 124.7 x 145.8 um and a die of
+532.4 x 345.8 um (ratio 1.54) with 9.78 um channels. The outline is fixed at
+RTL freeze, which has not been declared.
 
-The spine is laid out along its data flow. The register block and the clock
-entry sit at the west end, the request buffers under the tiles that they
-serve, and the arbiters, credit counters, cache port registers and reply input
-registers at the east end. The two reply buses run west along the spine with a
-drop to each tile.
+The spine is laid out along its data flow. The register block, the event
+counters and the core reset synchronizer are fenced beside the keep-out at the
+west end, and the arbiters, cache credit counters and cache port registers in
+a fence 24 um wide at the east end. The reply input registers are left to the
+placer, which puts them within 80 um of the cache pins, because a fence there
+crowded the reply nets at its edge. The request buffers also stand where the
+placer puts them, in the middle of the spine, since fencing the western
+tiles' buffers under their tiles overflowed global routing. The two reply buses
+run west along the spine with a drop to each tile.
 
 A keep-out of 20 x 20 um for cells and M1 to M7 is reserved for the cluster's
 thermal sensor and process monitor. It lies at the west end of the spine under
