@@ -2,6 +2,7 @@
   "top": "wmc_top",
   "files": [
     "rtl/wmc_pkg.sv",
+    "rtl/wmc_check_arm.sv",
     "rtl/wmc_clock_gate.sv",
     "rtl/wmc_compare_exchange.sv",
     "rtl/wmc_sort.sv",

@@ -134,22 +134,16 @@ module wmc_beat_buffer #(
   // Checks
   // --------------------------------------------------------------
 
-  // Checks start after this block's own reset, because its flops hold
-  // their power-up state until then. The reset loads a 32-bit pattern
-  // rather than a flag, which a random start matches once in 2^32.
-  // Synthesis removes the pattern register, since only the checks read it.
-  localparam logic [31:0] RESET_SEEN = 32'h5A3C_96E1;
+  logic checks_armed;
 
-  logic [31:0] reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= RESET_SEEN;
-    end
-  end
+  wmc_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen == RESET_SEEN) begin
+    if (checks_armed) begin
       assert (!(push && !pull && count == COUNT_BITS'(BODY)));
     end
   end

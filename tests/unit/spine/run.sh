@@ -19,6 +19,7 @@ verilator --binary --timing --assert -j 4 --x-initial unique --x-assign unique \
   "$rtl/wmc_pkg.sv" \
   "$root/tests/models/ICGx1_ASAP7_75t_L.sv" \
   "$root/tests/models/AND2x2_ASAP7_75t_L.sv" \
+  "$rtl/wmc_check_arm.sv" \
   "$rtl/wmc_clock_gate.sv" \
   "$rtl/wmc_sync2.sv" \
   "$rtl/wmc_reset_sync.sv" \

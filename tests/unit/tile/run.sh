@@ -9,7 +9,7 @@ build=${BUILD_DIR:-$root/build/unit_tile}
 rtl=${RTL_DIR:-$root/rtl}
 status=0
 
-files=(wmc_pkg.sv wmc_clock_gate.sv wmc_compare_exchange.sv wmc_sort.sv wmc_beat_merge.sv
+files=(wmc_pkg.sv wmc_check_arm.sv wmc_clock_gate.sv wmc_compare_exchange.sv wmc_sort.sv wmc_beat_merge.sv
        wmc_tile_input.sv wmc_beat_buffer.sv wmc_merge_compare.sv wmc_merge_table.sv
        wmc_thread_table.sv wmc_warp_slots.sv wmc_issue_queue.sv wmc_reply_buffer.sv
        wmc_scatter.sv wmc_tile.sv)
