@@ -247,8 +247,9 @@ at the return port.
 ------------
 
 ``cache<p>_req_valid`` is high for one cycle for each request, and the other
-fields are valid in that cycle. While valid is low the line, sector mask, write
-flag and tag of the port are 0. A port carries at most one request a cycle, and
+fields are valid in that cycle. While valid is low and ``rst_n`` is high, the
+line, sector mask, write flag and tag of the port are 0. While ``rst_n`` is low
+only the valid is defined. A port carries at most one request a cycle, and
 only lines with ``line[0]`` equal to p. The sector mask is never 0. For a load
 it names the sectors to return, and for a store the sectors written. There is no
 ready, and a request is sent only against a credit.

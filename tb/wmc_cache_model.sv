@@ -36,6 +36,14 @@ module wmc_cache_model #(
   bit hold_credits       = 1'b0;
   bit spread_after_reset = 1'b0;
 
+  // Sectors of index late_sector come late_latency cycles after their
+  // request. With early_credits a credit need not wait for the sectors
+  // of its request, which the contract allows.
+  int late_sector        = -1;
+  int late_latency       = 0;
+  bit early_credits      = 1'b0;
+  bit earliest_first     = 1'b0;
+
   // one-off injections
   bit        inject_reply   = 1'b0;
   bit [10:0] inject_tag     = '0;
@@ -159,6 +167,8 @@ module wmc_cache_model #(
           item.requested = now;
           item.stale     = stale;
           item.due       = now + random_range(latency_min, latency_max);
+          if (s == late_sector)
+            item.due = now + late_latency;
           if (in_order && sectors.size() > 0 && sectors[$].due >= item.due)
             item.due = sectors[$].due + 1;
           if (item.due > last_due) last_due = item.due;
@@ -176,7 +186,7 @@ module wmc_cache_model #(
       end
       credit.requested = now;
       credit.stale     = stale;
-      credit.due       = last_due + random_range(credit_delay_min, credit_delay_max);
+      credit.due       = (early_credits ? now : last_due) + random_range(credit_delay_min, credit_delay_max);
       credits.push_back(credit);
     end
 
@@ -194,6 +204,9 @@ module wmc_cache_model #(
       end
     if (due_list.size() > 0 && !chance(idle_percent))
       choice = due_list[random_range(0, due_list.size() - 1)];
+    if (earliest_first && choice >= 0)
+      foreach (due_list[k])
+        if (sectors[due_list[k]].due < sectors[choice].due) choice = due_list[k];
 
     // sectors from before a core reset go first, oldest first
     foreach (due_list[k])

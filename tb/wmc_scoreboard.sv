@@ -71,6 +71,14 @@ module wmc_scoreboard
 
   // settings from the tests
   bit [7:0] disabled_tiles = '0;
+  bit [7:0] age_check      = '0;
+
+  // last delivered group of each return port
+  bit         group_held [TILES];
+  bit [255:0] held_data  [TILES];
+  bit [1:0]   held_group [TILES];
+  bit [3:0]   held_tag   [TILES];
+  int         idle_reports = 0;
 
   // reset tracking
   int      reset_age     = 0;
@@ -85,6 +93,7 @@ module wmc_scoreboard
       warps[i]           = 0;
       dropped[i]         = 0;
       took_beat[i]       = 1'b0;
+      group_held[i]      = 1'b0;
       for (int b = 0; b < BEATS; b++) reset_after_beat[i][b] = 0;
       for (int t = 0; t < SM_TAGS; t++) begin
         load_by_tag[i][t] = null;
@@ -221,6 +230,7 @@ module wmc_scoreboard
       partial[i].write            = sm_req_write[i];
       partial[i].first_beat_cycle = cycle;
       partial[i].label            = being_sent[i] == null ? "" : being_sent[i].label;
+      partial[i].stimulus         = being_sent[i];
       synced[i]                   = 1'b1;
       tag_busy[i][sm_req_tag[i]]  = 1'b1;
       if (!sm_req_write[i]) load_by_tag[i][sm_req_tag[i]] = partial[i];
@@ -386,6 +396,7 @@ module wmc_scoreboard
       for (int q = 0; q < r; q++)
         if (!w.request_seen[q] && w.request_line[q][0] == p[0])
           fail($sformatf("cache port %0d: %s request %0d passed its request %0d", p, w.describe(), r, q));
+      note_slot(w, tag);
       w.early_index.push_back(tag[3:0]);
       w.early_cycle.push_back(cycle);
       w.request_seen[r]  = 1'b1;
@@ -398,6 +409,84 @@ module wmc_scoreboard
       return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  function automatic void note_slot(wmc_warp w, bit [10:0] tag);
+    w.slot = tag[7:5];
+    if (w.stimulus != null) w.stimulus.slot = tag[7:5];
+  endfunction
+
+  // Reply entries are reserved by age across both ports, so no load of
+  // a tile leaves ahead of its oldest waiting load. The test sets this
+  // only for a lone tile of loads with spine and cache credits to
+  // spare, where a request reaches the cache port a fixed time after
+  // it leaves the tile.
+  function automatic void check_age(int i);
+    wmc_warp oldest;
+    int      request;
+    bit      load_sent;
+    bit      oldest_sent;
+
+    oldest  = null;
+    request = -1;
+    foreach (open_warps[i][k]) begin
+      if (open_warps[i][k].write) continue;
+      for (int r = 0; r < open_warps[i][k].request_count; r++)
+        if (!open_warps[i][k].request_seen[r]) begin
+          oldest  = open_warps[i][k];
+          request = r;
+          break;
+        end
+      if (oldest != null) break;
+    end
+    if (oldest == null) return;
+
+    load_sent   = 1'b0;
+    oldest_sent = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (cache_req_valid[p] !== 1'b1 || cache_req_write[p] || cache_req_tag[p][10:8] != i) continue;
+      load_sent = 1'b1;
+      if (cache_req_line[p] == oldest.request_line[request] &&
+          cache_req_tag[p][4:0] == {oldest.request_pass[request], 4'(oldest.request_index[request])})
+        oldest_sent = 1'b1;
+    end
+    if (load_sent && !oldest_sent)
+      fail($sformatf("tile %0d: a younger load left ahead of the oldest waiting load, line %09h of %s",
+             i, oldest.request_line[request], oldest.describe()));
+  endfunction
+
+  // While sm_rsp_valid is low the mask is 0 and the other fields hold
+  // the last delivered group. An idle cache request port shows zeros.
+  function automatic void idle_failure(string message);
+    if (idle_reports < 8)
+      fail(message);
+    else
+      failures++;
+    idle_reports++;
+  endfunction
+
+  function automatic void check_idle_ports();
+    for (int i = 0; i < TILES; i++) begin
+      if (sm_rsp_valid[i] === 1'b1) begin
+        group_held[i] = 1'b1;
+        held_data[i]  = sm_rsp_data[i];
+        held_group[i] = sm_rsp_group[i];
+        held_tag[i]   = sm_rsp_tag[i];
+        continue;
+      end
+      if (sm_rsp_mask[i] !== 8'h00)
+        idle_failure($sformatf("tile %0d: sm_rsp_mask is %08b while sm_rsp_valid is low", i, sm_rsp_mask[i]));
+      if (group_held[i] && (sm_rsp_data[i] !== held_data[i] || sm_rsp_group[i] !== held_group[i] ||
+                            sm_rsp_tag[i] !== held_tag[i]))
+        idle_failure($sformatf("tile %0d: return port changed while sm_rsp_valid is low (group %0d tag %0d, held %0d and %0d)",
+               i, sm_rsp_group[i], sm_rsp_tag[i], held_group[i], held_tag[i]));
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (cache_req_valid[p] === 1'b0 && rst_n === 1'b1 &&
+          {cache_req_line[p], cache_req_sectors[p], cache_req_write[p], cache_req_tag[p]} !== '0)
+        idle_failure($sformatf("cache port %0d: line %09h sectors %04b write %b tag %03h while valid is low%s",
+               p, cache_req_line[p], cache_req_sectors[p], cache_req_write[p], cache_req_tag[p],
+               rst_n !== 1'b1 ? $sformatf(", %0d edges into a core reset", reset_age + 1) : ""));
   endfunction
 
   function automatic void request(int p);
@@ -425,6 +514,7 @@ module wmc_scoreboard
         if (w.request_sectors[r] != sectors || w.request_pass[r] != tag[4]) continue;
         if (w.request_index[r] != tag[3:0]) continue;
         check_order(p, w, r);
+        note_slot(w, tag);
         w.request_seen[r]  = 1'b1;
         w.request_cycle[r] = cycle;
         w.requests_left--;
@@ -492,6 +582,9 @@ module wmc_scoreboard
 
     // traffic
     if (reset_seen) begin
+      check_idle_ports();
+      for (int i = 0; i < TILES; i++)
+        if (age_check[i]) check_age(i);
       for (int p = 0; p < PORTS; p++)
         if (cache_rsp_valid[p] === 1'b1 && !drain_window)
           arrival(p);
@@ -511,6 +604,7 @@ module wmc_scoreboard
 
     // core reset
     if (rst_n !== 1'b1) begin
+      foreach (group_held[i]) group_held[i] = 1'b0;
       reset_age++;
       since_release = 0;
       if (reset_age == 5) begin

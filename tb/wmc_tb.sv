@@ -654,6 +654,290 @@ module wmc_tb;
 
 
   // --------------------------------------------------------------
+  // Warp slots cycled behind late threads
+  // --------------------------------------------------------------
+
+  // The target thread is alone on sector 3 of its line, which the cache
+  // answers late. Up to three other lanes of its group share one early
+  // sector of another line, so the target is the last thread waiting.
+  function automatic wmc_warp late_thread_warp(int tile, int thread);
+    wmc_warp   w;
+    bit [32:0] late_line;
+    bit [32:0] early_line;
+    int        group;
+    int        sector;
+    w          = new_warp(1'b0, "late thread");
+    w.target   = thread;
+    late_line  = random_line(tile % 2);
+    early_line = random_line(tile % 2);
+    group      = thread / THREADS;
+    sector     = random_range(0, 2);
+    set_thread(w, thread, late_line, 24 + random_range(0, 7));
+    repeat (random_range(0, 3)) begin
+      int t;
+      t = THREADS*group + random_range(0, THREADS - 1);
+      if (t != thread) set_thread(w, t, early_line, 8*sector + random_range(0, 7));
+    end
+    return w;
+  endfunction
+
+  // While every slot holds a warp that waits for its late thread, the
+  // next warp takes the slot of the oldest as it frees, so warp k gets
+  // the slot of warp k - 8. Its target is a thread not yet last in that
+  // slot. Slots are only known from the request tags, so a round that
+  // guesses wrong is followed by another for what it missed.
+  task automatic cycle_slots(int tile);
+    wmc_warp sent [$];
+    bit      planned [8][WARP_THREADS];
+    int      missing;
+    int      first;
+    int      waited;
+
+    for (int round = 0; round < 3; round++) begin
+      foreach (planned[s, t]) planned[s][t] = 1'b0;
+      foreach (sent[k])
+        if (sent[k].slot >= 0) planned[sent[k].slot][sent[k].target] = 1'b1;
+      missing = 0;
+      foreach (planned[s, t])
+        if (!planned[s][t]) missing++;
+      if (missing == 0) break;
+
+      first = sent.size();
+      while (missing > 0) begin
+        int slot;
+        int thread;
+        do @(posedge clk); while (send_queue[tile].size() != 0);
+        slot   = sent.size() - first >= 8 ? sent[sent.size() - 8].slot : -1;
+        thread = -1;
+        if (slot >= 0)
+          for (int t = 0; t < WARP_THREADS; t++)
+            if (thread < 0 && !planned[slot][t]) thread = t;
+        if (thread < 0)
+          thread = random_range(0, WARP_THREADS - 1);
+        else begin
+          planned[slot][thread] = 1'b1;
+          missing--;
+        end
+        sent.push_back(late_thread_warp(tile, thread));
+        push(tile, sent[sent.size() - 1]);
+      end
+
+      waited = 0;
+      while (waited < 3000 && (send_queue[tile].size() != 0 || being_sent[tile] != null ||
+                               u_scoreboard.open_warps[tile].size() != 0)) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 3000) begin
+        fail($sformatf("late threads: tile %0d still has warps open after 3000 cycles", tile));
+        return;
+      end
+    end
+
+    foreach (planned[s, t]) planned[s][t] = 1'b0;
+    foreach (sent[k])
+      if (sent[k].slot >= 0) planned[sent[k].slot][sent[k].target] = 1'b1;
+    missing = 0;
+    foreach (planned[s, t])
+      if (!planned[s][t]) missing++;
+    if (missing != 0)
+      fail($sformatf("late threads: tile %0d left %0d slot and thread pairs untried after %0d warps",
+                     tile, missing, sent.size()));
+    else if (tile == 0)
+      $display("note: tile 0 made every thread of every slot the last one waiting in %0d warps", sent.size());
+  endtask
+
+  task automatic run_late_threads();
+    set_latency(2, 12, 1'b0);
+    set_credit_delay(0, 4);
+    set_idle(0);
+    set_cross(0);
+    u_cache_0.late_sector    = 3;
+    u_cache_1.late_sector    = 3;
+    u_cache_0.late_latency   = 64;
+    u_cache_1.late_latency   = 64;
+    u_cache_0.early_credits  = 1'b1;
+    u_cache_1.early_credits  = 1'b1;
+    u_cache_0.earliest_first = 1'b1;
+    u_cache_1.earliest_first = 1'b1;
+    fork
+      cycle_slots(0);
+      cycle_slots(1);
+      cycle_slots(2);
+      cycle_slots(3);
+      cycle_slots(4);
+      cycle_slots(5);
+      cycle_slots(6);
+      cycle_slots(7);
+    join
+    u_cache_0.late_sector    = -1;
+    u_cache_1.late_sector    = -1;
+    u_cache_0.early_credits  = 1'b0;
+    u_cache_1.early_credits  = 1'b0;
+    u_cache_0.earliest_first = 1'b0;
+    u_cache_1.earliest_first = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------
+  // Loads alternating between the ports
+  // --------------------------------------------------------------
+
+  // Every line has four sectors. Across beats each beat takes one line
+  // and the port alternates from beat to beat. Within a beat two
+  // adjacent lines are taken, and the lower one, allocated first, is
+  // on the port that the beat starts with.
+  function automatic wmc_warp alternating_warp(bit start_port, bit within_beat);
+    wmc_warp   w;
+    bit [32:0] line;
+    w = new_warp(1'b0, within_beat ? "ports alternate in a beat" : "ports alternate by beat");
+    for (int b = 0; b < BEATS; b++) begin
+      line = random_line(start_port ^ b[0]);
+      for (int j = 0; j < THREADS; j++)
+        if (within_beat)
+          set_thread(w, THREADS*b + j, j < 4 ? line : line + 1, 8*(j % 4) + random_range(0, 7));
+        else
+          set_thread(w, THREADS*b + j, line, 8*(j / 2) + random_range(0, 7));
+    end
+    return w;
+  endfunction
+
+  // one-sector loads on one port, four lines a warp
+  function automatic wmc_warp one_sector_warp(bit port);
+    wmc_warp   w;
+    bit [32:0] lines [4];
+    w = new_warp(1'b0, "one-sector loads");
+    foreach (lines[k]) lines[k] = random_line(port);
+    for (int t = 0; t < WARP_THREADS; t++)
+      set_thread(w, t, lines[t % 4], random_range(0, 7));
+    return w;
+  endfunction
+
+  // one to six lines on random ports, each with one to four sectors
+  function automatic wmc_warp mixed_port_warp();
+    wmc_warp   w;
+    bit [32:0] lines [$];
+    int        sectors [$];
+    int        count;
+    w     = new_warp(1'b0, "mixed ports");
+    count = random_range(1, 6);
+    for (int k = 0; k < count; k++) begin
+      lines.push_back(random_line(random32() & 1));
+      sectors.push_back(chance(60) ? 4 : random_range(1, 3));
+    end
+    for (int t = 0; t < WARP_THREADS; t++)
+      set_thread(w, t, lines[t % count], 8*((t / count) % sectors[t % count]) + random_range(0, 7));
+    return w;
+  endfunction
+
+  // Each tile alone, so that both of its ports reach the cache without
+  // contention and the age of its loads shows at the cache ports. The
+  // reply buffer is often too full for both port heads, and the mixed
+  // warps move the oldest load through every queue entry.
+  task automatic run_alternating_ports();
+    wmc_warp w;
+    set_latency(6, 12, 1'b0);
+    set_credit_delay(0, 0);
+    set_cross(0);
+    for (int i = 0; i < TILES; i++) begin
+      u_scoreboard.age_check[i] = 1'b1;
+      for (int n = 0; n < 4; n++)
+        push(i, alternating_warp(n % 2 == 0, n >= 2));
+      for (int n = 0; n < 6; n++) begin
+        if (n == 1) begin
+          w = four_sector_warp(1'b1);
+          w.label = "four sectors on port 1";
+          push(i, w);
+        end
+        push(i, one_sector_warp(1'b0));
+      end
+      for (int n = 0; n < 24; n++)
+        push(i, mixed_port_warp());
+      wait_quiet(4000, "alternating ports");
+      u_scoreboard.age_check[i] = 1'b0;
+    end
+
+    // Port 1 runs out of credits while port 0 goes on. Each port must
+    // still keep its order of allocation.
+    set_latency(4, 16, 1'b0);
+    set_credit_delay(0, 6);
+    u_cache_1.hold_credits = 1'b1;
+    for (int i = 0; i < TILES; i++)
+      for (int n = 0; n < 3; n++) begin
+        w = alternating_warp(random32() & 1, chance(50));
+        w.write = chance(30);
+        push(i, w);
+      end
+    wait_credits_gone(1);
+    cycles(100);
+    u_cache_1.hold_credits = 1'b0;
+    wait_quiet(4000, "port 1 without credits");
+  endtask
+
+  // --------------------------------------------------------------
+  // Sectors dropped after the last return
+  // --------------------------------------------------------------
+
+  // Eight sectors with unknown tags pass through every reply buffer
+  // entry of an idle tile, the one of its last return included. The
+  // return port must not change while they are dropped.
+  task automatic run_dropped_sectors();
+    for (int i = 0; i < TILES; i++) begin
+      push(i, one_sector_warp(i % 2));
+      wait_quiet(1000, "load before unknown tags");
+      for (int n = 0; n < 8; n++) begin
+        u_cache_0.inject_tag    = {3'(i), 3'(random_range(0, 7)), 1'(n % 2), 4'(random_range(0, 15))};
+        u_cache_0.inject_sector = 2'(n);
+        u_cache_0.inject_reply  = 1'b1;
+        do @(posedge clk); while (u_cache_0.inject_reply);
+        expected_unmatched++;
+      end
+      unmatched_bits[i] = 1'b1;
+    end
+    cycles(20);
+    check_registers();
+    clear_errors(32'h0000_00ff);
+    expect_register(REG_ERROR, expected_error(), "ERROR");
+  endtask
+
+  // --------------------------------------------------------------
+  // Broken beat sequences
+  // --------------------------------------------------------------
+
+  // A beat that is not the expected one is dropped, and so is every
+  // beat up to the next beat 0. Kinds 0 to 8 break a warp at each
+  // position. Kinds 9 and 10 start with stray beats.
+  function automatic void set_broken_order(wmc_warp w, int kind);
+    case (kind)
+      0:       w.beat_order = '{0, 2, 3};
+      1:       w.beat_order = '{0, 3, 1, 2};
+      2:       w.beat_order = '{0, 1, 3};
+      3:       w.beat_order = '{0, 1, 2, 1};
+      4:       w.beat_order = '{0, 0, 1, 2, 3};
+      5:       w.beat_order = '{0, 1, 1, 2, 3};
+      6:       w.beat_order = '{0, 1, 2, 2, 3};
+      7:       w.beat_order = '{0, 1, 2, 0, 1, 2, 3};
+      8:       w.beat_order = '{0, 1, 0, 2, 3};
+      9:       w.beat_order = '{1, 2, 3, 0, 1, 2, 3};
+      default: w.beat_order = '{3, 3, 0, 1, 2, 3};
+    endcase
+  endfunction
+
+  task automatic run_broken_beats(int first_kind, int last_kind);
+    wmc_warp w;
+    for (int i = 0; i < TILES; i++) begin
+      for (int n = first_kind; n <= last_kind; n++) begin
+        w = random_warp();
+        set_broken_order(w, first_kind + (n - first_kind + i) % (last_kind - first_kind + 1));
+        if (chance(30)) w.gap[1] = random_range(1, 4);
+        push(i, w);
+      end
+      push(i, random_warp());
+    end
+    wait_quiet(4000, "broken beat sequences");
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------
   // Run: power-virus workload
   // --------------------------------------------------------------
   task automatic run_workload();
@@ -967,6 +1251,8 @@ module wmc_tb;
     expect_register(REG_ERROR, expected_error(), "ERROR");
     clear_errors(32'h0000_0100);
     expect_register(REG_ERROR, expected_error(), "ERROR");
+
+    run_alternating_ports();
     for (int i = 0; i < TILES; i++)
       push_random(i, 4, 10);
   endtask
@@ -1235,6 +1521,9 @@ module wmc_tb;
     wait_quiet(400, "latency warp");
     w = u_scoreboard.accepted_log.size() > 0 ? u_scoreboard.accepted_log[$] : new_warp(1'b0, "");
     $display("note: first-line latency of idle tile 4 is %0d cycles", w.first_request_cycle - 1 - w.first_beat_cycle);
+
+    // every slot freed only after its last thread
+    run_late_threads();
   endtask
 
   // --------------------------------------------------------------
@@ -1253,7 +1542,13 @@ module wmc_tb;
     expect_register(REG_ENABLE, 32'h0f, "ENABLE in the drain window");
     u_reg.write(REG_ENABLE, 32'hff);
     wait_drain();
+
+    // stray beats first after the reset, then sequences broken in mid-warp
+    run_broken_beats(9, 10);
+    run_broken_beats(0, 8);
+    clear_errors(32'h00ff_0000);
     check_registers();
+    run_dropped_sectors();
 
     // back-to-back reads, each request raised as the last acknowledge falls
     u_reg.read(REG_ENABLE, value);
@@ -1678,6 +1973,8 @@ module wmc_tb;
       "reset_core": watchdog_ns = 40000.0;
       "reset_both": watchdog_ns = 30000.0;
       "registers":  watchdog_ns = 25000.0;
+      "hazards":    watchdog_ns = 25000.0;
+      "credits":    watchdog_ns = 25000.0;
       "drain":      watchdog_ns = 20000.0;
       default:      watchdog_ns = 15000.0;
     endcase

@@ -115,6 +115,11 @@ package wmc_tb_pkg;
     int        beat_order [$];
     int        gap [BEATS];
     string     label;
+    int        target;
+
+    // warp slot, from the tag of its first request
+    int        slot;
+    wmc_warp   stimulus;
 
     // expectation
     int        request_count;
@@ -149,6 +154,9 @@ package wmc_tb_pkg;
         gap[b] = 0;
       end
       label               = "";
+      target              = -1;
+      slot                = -1;
+      stimulus            = null;
       closed              = 1'b0;
       request_count       = 0;
       requests_left       = 0;
