@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# ==============================================================
+# flat_timing.sh  Flat timing sessions in the router
+# ==============================================================
+
+set -uo pipefail
+
+ROOT=$(cd "$(dirname "$0")/.." && pwd)
+cd "$ROOT"
+
+OUT=${FLAT_TIMING_OUT:-build/own_checks/timing}
+THREADS=${THREADS:-4}
+mkdir -p "$OUT"
+
+# One corner a session: setup at SS and hold at FF, in both modes
+status=0
+for session in "SS func" "SS shift" "FF func" "FF shift"; do
+    read -r corner mode <<< "$session"
+    log=$OUT/$corner.$mode.log
+    FLAT_CORNER=$corner FLAT_MODE=$mode laypnr -exit -no_splash -threads "$THREADS" \
+        scripts/flat_timing.tcl > "$log" 2>&1 || status=1
+    grep -E '^(flat |FLAT TIMING)' "$log" || { echo "FLAT TIMING FAIL: no verdict in $log"; status=1; }
+done
+exit $status
