@@ -1,0 +1,108 @@
+# ==============================================================
+# flat_timing.tcl  Flat timing of the top and its tiles
+# ==============================================================
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc require {path} {
+    if {![file isfile $path] || [file size $path] == 0} {
+        puts "FLAT TIMING FAIL: missing $path"
+        exit 1
+    }
+    return $path
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+cd $root
+
+set corner [setting FLAT_CORNER SS]
+set mode   [setting FLAT_MODE func]
+if {$corner ni {SS FF}} {
+    puts "FLAT TIMING FAIL: FLAT_CORNER must be SS (setup) or FF (hold), not $corner"
+    exit 1
+}
+if {$mode ni {func shift}} {
+    puts "FLAT TIMING FAIL: FLAT_MODE must be func or shift, not $mode"
+    exit 1
+}
+
+set top_netlist  [require [setting FLAT_TOP_NETLIST  build/wmc_top_route/7_final.v]]
+set top_spef     [require [setting FLAT_TOP_SPEF     build/wmc_top_route/7_final.spef]]
+set tile_netlist [require [setting FLAT_TILE_NETLIST build/wmc_tile/7_final.v]]
+set tile_spef    [require [setting FLAT_TILE_SPEF    build/wmc_tile/7_final.spef]]
+set sdc          [require constraints/wmc_top.$mode.sdc]
+
+# --------------------------------------------------------------
+# Libraries of the corner
+# --------------------------------------------------------------
+
+source flow/common/platform.tcl
+
+# The router and openroad build a database and need the physical views
+if {[info commands read_lef] ne ""} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+}
+foreach lib [platform_libs $corner] {
+    read_liberty $lib
+}
+
+# --------------------------------------------------------------
+# Netlists and parasitics
+# --------------------------------------------------------------
+
+read_verilog $tile_netlist
+read_verilog $top_netlist
+
+# A database keeps the tile instances only when linked with -hier, and
+# read_spef -path needs them
+if {[info commands read_lef] ne ""} {
+    link_design -hier wmc_top
+} else {
+    link_design wmc_top
+}
+
+read_spef $top_spef
+foreach tile {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7} {
+    read_spef -path $tile $tile_spef
+}
+
+# --------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------
+
+# The SDC places its port budgets against the mean register clock arrival,
+# which it measures only once the tree is marked as built
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+
+set check [expr {$corner eq "SS" ? "max" : "min"}]
+set label [expr {$corner eq "SS" ? "setup" : "hold"}]
+
+report_parasitic_annotation -report_unannotated
+report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_tns -$check -digits 1
+
+set slack [sta::worst_slack_cmd $check]
+set violators [sta::endpoint_violation_count $check]
+puts [format "flat %s %s at %s: worst slack %.1f ps, %d failing endpoints" \
+    $mode $label $corner [sta::time_sta_ui $slack] $violators]
+
+if {$slack < 0} {
+    puts "FLAT TIMING FAIL: $mode $label at $corner"
+    exit 1
+}
+puts "FLAT TIMING PASS: $mode $label at $corner"
+exit 0
