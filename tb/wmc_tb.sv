@@ -874,6 +874,175 @@ module wmc_tb;
   endtask
 
   // --------------------------------------------------------------
+  // Lines that differ in few bits
+  // --------------------------------------------------------------
+
+  // Each line keeps to one sector, picked by its low bits, so the
+  // replies stay few.
+  function automatic void set_near_thread(wmc_warp w, int t, bit [32:0] line);
+    set_thread(w, t, line, 8*int'(line[2:1]) + random_range(0, 7));
+  endfunction
+
+  // Every beat holds up to four adjacent lines on random lanes. Lines
+  // that agree in every higher bit make each compare of the sort
+  // network turn on the lowest bits.
+  function automatic wmc_warp adjacent_line_warp(bit write);
+    wmc_warp   w;
+    bit [32:0] base;
+    w = new_warp(write, "adjacent lines");
+    for (int b = 0; b < BEATS; b++) begin
+      base = random_line(1'b0) & ~33'h3;
+      for (int j = 0; j < THREADS; j++)
+        set_near_thread(w, THREADS*b + j, base | 33'(random_range(0, 3)));
+    end
+    return w;
+  endfunction
+
+  // Beat b holds two lines that differ only in bit first_bit + b, in a
+  // random lane pattern with both lines present.
+  function automatic wmc_warp one_bit_warp(int first_bit, bit write);
+    wmc_warp   w;
+    bit [32:0] line;
+    bit [7:0]  pattern;
+    int        position;
+    w = new_warp(write, "lines one bit apart");
+    for (int b = 0; b < BEATS; b++) begin
+      position = (first_bit + b) % 33;
+      line     = random_line(random32() & 1);
+      do pattern = 8'(random32()); while (pattern == 8'h00 || pattern == 8'hff);
+      for (int j = 0; j < THREADS; j++)
+        set_near_thread(w, THREADS*b + j, pattern[j] ? line ^ (33'h1 << position) : line);
+    end
+    return w;
+  endfunction
+
+  // Line 0 and the top line follow beats with few distinct lines, whose
+  // unused slots hold zeros.
+  function automatic wmc_warp zero_line_warp(int kind);
+    wmc_warp   w;
+    bit [32:0] lines [5];
+    w = new_warp(1'b0, $sformatf("line 0 case %0d", kind));
+    foreach (lines[k]) lines[k] = random_line(random32() & 1);
+    for (int j = 0; j < THREADS; j++) begin
+      case (kind)
+        0: begin
+          set_thread(w, j, lines[0], random_range(0, 31));
+          set_thread(w, THREADS + j, '0, random_range(0, 31));
+        end
+        1: begin
+          set_thread(w, j, lines[j % 2], random_range(0, 31));
+          if (j % 4 == 0) set_thread(w, THREADS + j, '0, random_range(0, 31));
+        end
+        2: set_thread(w, THREADS + j, j < 4 ? 33'h0 : 33'h1_ffff_ffff, random_range(0, 31));
+        default: begin
+          set_thread(w, j, lines[j % 5], random_range(0, 31));
+          set_thread(w, THREADS + j, j % 2 ? 33'h0 : lines[0], random_range(0, 31));
+        end
+      endcase
+      if (kind != 1) set_thread(w, 2*THREADS + j, lines[4], random_range(0, 31));
+      set_thread(w, 3*THREADS + j, j % 3 ? 33'h1_ffff_ffff : 33'h0, random_range(0, 31));
+    end
+    return w;
+  endfunction
+
+  task automatic run_near_lines();
+    set_latency(2, 20, 1'b0);
+    set_credit_delay(0, 6);
+    for (int i = 0; i < TILES; i++) begin
+      for (int kind = 0; kind < 4; kind++)
+        push(i, zero_line_warp(kind));
+      for (int n = 0; n < 4; n++)
+        push(i, adjacent_line_warp(n == 3));
+      for (int n = 0; n < 2; n++)
+        push(i, one_bit_warp(8*i + 4*n, n == 1));
+    end
+    wait_quiet(3000, "lines a few bits apart");
+  endtask
+
+  // --------------------------------------------------------------
+  // Reservation rounds on a lone tile
+  // --------------------------------------------------------------
+
+  // One-sector loads on one port fill the reply buffer, then a warp
+  // with a four-sector load on the other port in beat 0 and younger
+  // one-sector loads in its later beats. The round sizes vary so that
+  // the four-sector load moves through the queue entries.
+  function automatic wmc_warp reservation_round(bit port, bit four_sectors);
+    wmc_warp   w;
+    bit [32:0] lines [$];
+    bit [32:0] line;
+    int        count;
+    w     = new_warp(1'b0, four_sectors ? "oldest four-sector load" : "one-sector loads ahead");
+    count = random_range(four_sectors ? 1 : 5, four_sectors ? 6 : 9);
+    for (int k = 0; k < count; k++) lines.push_back(random_line(~port));
+    if (four_sectors) begin
+      line = random_line(port);
+      for (int j = 0; j < THREADS; j++) set_thread(w, j, line, 8*(j % 4) + random_range(0, 7));
+    end
+    for (int t = four_sectors ? THREADS : 0; t < WARP_THREADS; t++)
+      set_thread(w, t, lines[t % count], 8*int'(lines[t % count][2:1]) + random_range(0, 7));
+    return w;
+  endfunction
+
+  task automatic run_reservation_rounds();
+    set_latency(11, 11, 1'b1);
+    set_credit_delay(0, 0);
+    set_cross(0);
+    for (int i = 0; i < TILES; i++) begin
+      u_scoreboard.age_check[i] = 1'b1;
+      for (int n = 0; n < 8; n++) begin
+        push(i, reservation_round((n + i) % 2 == 1, 1'b0));
+        push(i, reservation_round((n + i) % 2 == 1, 1'b1));
+      end
+      wait_quiet(3000, "reservation rounds");
+      u_scoreboard.age_check[i] = 1'b0;
+    end
+  endtask
+
+  // --------------------------------------------------------------
+  // Queue entries in changing age order
+  // --------------------------------------------------------------
+
+  // Cache credits are held on one port at a time, so one port's entries
+  // wait while the other's leave. Entries are released out of their
+  // allocation order, and later warps take them in a new order.
+  function automatic wmc_warp scatter_port_warp();
+    wmc_warp   w;
+    bit [32:0] lines [$];
+    int        count;
+    w     = new_warp(chance(40), "random ports");
+    count = random_range(6, 16);
+    for (int k = 0; k < count; k++) lines.push_back(random_line(random32() & 1));
+    for (int t = 0; t < WARP_THREADS; t++)
+      set_thread(w, t, lines[t % count], 8*int'(lines[t % count][2:1]) + random_range(0, 7));
+    return w;
+  endfunction
+
+  function automatic bit sent_all();
+    for (int i = 0; i < TILES; i++)
+      if (send_queue[i].size() != 0 || being_sent[i] != null) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_queue_order();
+    set_latency(2, 24, 1'b0);
+    set_credit_delay(0, 4);
+    for (int i = 0; i < TILES; i++)
+      for (int n = 0; n < 28; n++)
+        push(i, scatter_port_warp());
+    while (u_scoreboard.open_count() != 0 || !sent_all()) begin
+      u_cache_0.hold_credits = 1'b1;
+      cycles(random_range(20, 60));
+      u_cache_0.hold_credits = 1'b0;
+      u_cache_1.hold_credits = 1'b1;
+      cycles(random_range(20, 60));
+      u_cache_1.hold_credits = 1'b0;
+      cycles(random_range(0, 10));
+    end
+    wait_quiet(2000, "queue order");
+  endtask
+
+  // --------------------------------------------------------------
   // Sectors dropped after the last return
   // --------------------------------------------------------------
 
@@ -1253,6 +1422,7 @@ module wmc_tb;
     expect_register(REG_ERROR, expected_error(), "ERROR");
 
     run_alternating_ports();
+    run_queue_order();
     for (int i = 0; i < TILES; i++)
       push_random(i, 4, 10);
   endtask
@@ -1316,6 +1486,7 @@ module wmc_tb;
     wmc_warp   w;
 
     wait_drain();
+    run_near_lines();
 
     // Reply reservation: a four-sector load on port 0 among one-sector
     // loads on port 1. The older ones fill the reply buffer, and the
@@ -1357,6 +1528,7 @@ module wmc_tb;
           if (seen.request_cycle[r] > older_last) older_last = seen.request_cycle[r];
       end
     end
+    run_reservation_rounds();
 
     // Two replies for one tile in one cycle: each warp has one line
     // on each port, requested and returned in the same cycles.
