@@ -19,6 +19,7 @@ SYNTH_COMMAND  = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # The router takes OpenROAD's command line and Tcl
 LAYOUT_TOOL    := laypnr
 LAYOUT_COMMAND  = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+LAYOUT_HOOKS   := tools/hooks
 
 # --------------------------------------------------------------
 # Simulation
