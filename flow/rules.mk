@@ -12,7 +12,7 @@ TILE_PARAMETERS ?=
 FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl))
 SLOW_LIBS        = $(shell echo 'source flow/common/platform.tcl; puts $$slow_libs' | tclsh)
 
-.PHONY: FORCE $(TILE)-views $(TILE)-synth $(TILE)-floorplan $(TILE)-scan $(TILE)-pdn $(TILE)-place \
+.PHONY: FORCE $(TILE)-cts $(TILE)-route $(TILE)-final $(TILE)-gds $(TILE)-views $(TILE)-synth $(TILE)-floorplan $(TILE)-scan $(TILE)-pdn $(TILE)-place \
         $(TILE)-equiv $(TILE)-check $(TILE)-early
 
 # --------------------------------------------------------------
@@ -92,10 +92,63 @@ $(TILE)-pdn:       $(TILE_BUILD)/3_pdn.odb
 $(TILE)-place:     $(TILE_BUILD)/4_place.odb
 
 # --------------------------------------------------------------
+# Clock tree, routing, final database
+# --------------------------------------------------------------
+
+$(TILE_BUILD)/digests/cts: $(TILE_BUILD)/4_place.odb $(TILE_SDC) $(TILE_FLOW)/cts.tcl \
+        $(TILE_FLOW)/settings.tcl $(LAYOUT_HOOKS)/cts.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/digests/cts
+	$(call run_stage,cts,FLOW_INPUT=$(TILE_BUILD)/4_place FLOW_OUTPUT=$(TILE_BUILD)/5_cts \
+	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BUILD)/reports FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	    $(LAYOUT_COMMAND) $(TILE_FLOW)/cts.tcl)
+
+$(TILE_BUILD)/digests/route: $(TILE_BUILD)/5_cts.odb $(TILE_SDC) $(TILE_FLOW)/route.tcl \
+        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/digests/route
+	$(call run_stage,route,FLOW_INPUT=$(TILE_BUILD)/5_cts FLOW_OUTPUT=$(TILE_BUILD)/6_route \
+	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BUILD)/reports $(LAYOUT_COMMAND) $(TILE_FLOW)/route.tcl)
+
+$(TILE_BUILD)/digests/final: $(TILE_BUILD)/6_route.odb $(TILE_SDC) $(TILE_FLOW)/finish.tcl \
+        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.def $(TILE_BUILD)/7_final.v &: $(TILE_BUILD)/digests/final
+	$(call run_stage,final,FLOW_INPUT=$(TILE_BUILD)/6_route FLOW_OUTPUT=$(TILE_BUILD)/7_final \
+	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BUILD)/reports $(LAYOUT_COMMAND) $(TILE_FLOW)/finish.tcl)
+
+$(TILE)-cts:   $(TILE_BUILD)/5_cts.odb
+$(TILE)-route: $(TILE_BUILD)/6_route.odb
+$(TILE)-final: $(TILE_BUILD)/7_final.odb
+
+# --------------------------------------------------------------
+# Stream
+# --------------------------------------------------------------
+
+PLATFORM_QUERY   = $(shell echo 'source flow/common/platform.tcl; puts $(1)' | tclsh)
+STREAM_TECH      = $(call PLATFORM_QUERY,$$klayout_tech)
+STREAM_LEFS      = $(call PLATFORM_QUERY,"$$tech_lef $$cell_lefs")
+STREAM_GDS       = $(call PLATFORM_QUERY,$$cell_gds)
+PYTHON_EXE      ?= python3
+
+$(TILE_BUILD)/digests/gds: $(TILE_BUILD)/7_final.def scripts/merge_gds.py flow/common/platform.tcl FORCE
+	$(call digest,$(STREAM_GDS))
+
+$(TILE_BUILD)/$(TILE).gds: $(TILE_BUILD)/digests/gds
+	$(call run_stage,gds,$(PYTHON_EXE) scripts/merge_gds.py --def $(TILE_BUILD)/7_final.def \
+	    --tech $(STREAM_TECH) $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
+	    --top $(TILE) --out $@)
+
+$(TILE)-gds: $(TILE_BUILD)/$(TILE).gds
+
+# --------------------------------------------------------------
 # Views of the tile for the top
 # --------------------------------------------------------------
 
-TILE_VIEWS_FROM := $(TILE_BUILD)/4_place
+TILE_VIEWS_FROM ?= $(TILE_BUILD)/7_final
 
 $(TILE_BUILD)/digests/views: $(TILE_VIEWS_FROM).odb $(TILE_SDC) $(TILE_FLOW)/views.tcl $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(TILE_VIEWS_FROM))

@@ -13,3 +13,7 @@ r06,wmc_top,placement,4edb128,8,,,,56.4,0,25.7,,,,east fence for cache-port regi
 r06b,wmc_top,global route,4edb128,8,,,,39.3,0,,0,,,tightest gcell 106 % on the west fence edge
 r06c,wmc_top,global route,4edb128,8,,,,-404,,,148,,,scratch: reply registers fenced east too; reply nets detoured; not kept
 r06d,wmc_top,global route,4edb128,8,,,,-50,,,2325,,,scratch: request buffers of tiles 0 and 4 fenced under their tiles; not kept
+r07a,wmc_tile,clock tree,1c47615,8,,9748,,5.3,0,11.0,,,,707 tree buffers and 6108 hold buffers; DC clock gates barred after an 8.2 ps miss
+r07b,wmc_tile,global route,1c47615,8,,,,7.6,0,14.7,0,,,26 edges one track over the adjusted capacity and none over the real one
+r07c,wmc_tile,detailed route,1c47615,8,,9866,56.0,11.3,0,11.2,0,0,5.1,0 router violations; 501325 um of wire; IR before the grid change VDD 1.90 % VSS 1.24 %
+r07d,wmc_tile,sign-off,1c47615,8,,9866,56.0,8.9,0,11.3,0,0,5.1,whole run FAIL on structure and a stale pending row; IR VDD 0.28 % VSS 0.21 %; DRC and LVS pass

@@ -7,7 +7,19 @@ design  = "designs/wmc_tile.json"
 
 [files]
 synth = "build/wmc_tile/synth/wmc_tile.v"
-def   = "build/wmc_tile/4_place.def"
+def   = "build/wmc_tile/7_final.def"
+gds   = "build/wmc_tile/wmc_tile.gds"
+
+# --------------------------------------------------------------
+# Power-virus window
+# --------------------------------------------------------------
+
+# The workload run drains and sends single latency warps for its first
+# 1.26 us and idles after 1.87 us. Power and IR are taken over the
+# back-to-back traffic between, where every SM port takes a beat a cycle.
+[power]
+from_ns = 1300
+to_ns   = 1860
 
 # --------------------------------------------------------------
 # Modes
@@ -113,6 +125,18 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
+
+# --------------------------------------------------------------
+# Unread address bits
+# --------------------------------------------------------------
+
+# The two low bits of each thread's address pick a byte within its word.
+# Words are returned whole and aligned, so the bits are taken at the port
+# and never stored.
+[[allow]]
+what   = "unread_input"
+names  = ["sm_req_addr[0]", "sm_req_addr[1]", "sm_req_addr[40]", "sm_req_addr[41]", "sm_req_addr[80]", "sm_req_addr[81]", "sm_req_addr[120]", "sm_req_addr[121]", "sm_req_addr[160]", "sm_req_addr[161]", "sm_req_addr[200]", "sm_req_addr[201]", "sm_req_addr[240]", "sm_req_addr[241]", "sm_req_addr[280]", "sm_req_addr[281]"]
+reason = "byte-in-word bits of each thread address; the tile returns whole aligned words"
 
 # --------------------------------------------------------------
 # Scan

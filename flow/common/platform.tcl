@@ -15,6 +15,16 @@ set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
 # --------------------------------------------------------------
+# Stream views
+# --------------------------------------------------------------
+
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# --------------------------------------------------------------
 # Timing views
 # --------------------------------------------------------------
 
@@ -46,10 +56,13 @@ set dont_use_cells {
     SDF*
 }
 
-# Layout repair may resize scan flops, never bring back plain ones
+# Layout repair may resize scan flops, never bring back plain ones. The
+# clock tree may size the gates, but not to the DC gates, whose enable
+# setup is 30 ps longer and breaks the reply write decode behind reply0_valid.
 set layout_dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFF* DHLx* DLLx*
+    ICGx*DC_ASAP7*
 }
 
 set site            asap7sc7p5t

@@ -20,8 +20,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Grid
 # --------------------------------------------------------------
 
-# The straps take about 4 % of the M5 and 7 % of the M6 tracks, half the
-# platform's density, to leave room for the sort network's lane crossings.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins

@@ -41,13 +41,16 @@ set max_routing_layer  M6
 # Power grid
 # --------------------------------------------------------------
 
+# The straps take about 11 % of the M5 and 14 % of the M6 tracks. At a
+# 10.8 um pitch the rows beyond the outer M6 straps (top 10 um on VSS,
+# bottom 8 um on VDD) were fed along M5 alone and dropped over 2.5 %.
 set rail_width         0.018
-set m5_strap_width     0.12
-set m5_strap_pitch     10.8
-set m5_strap_offset    2.7
+set m5_strap_width     0.216
+set m5_strap_pitch     5.4
+set m5_strap_offset    1.35
 set m6_strap_width     0.288
-set m6_strap_pitch     10.8
-set m6_strap_offset    2.7
+set m6_strap_pitch     5.4
+set m6_strap_offset    1.35
 
 # --------------------------------------------------------------
 # Scan
@@ -62,3 +65,46 @@ set scan_chains        4
 set place_density      0.60
 set setup_margin       0
 set max_slvt_share     0.32
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_buffers        {BUFx12_ASAP7_75t_L}
+set clock_max_skew       25
+set clock_max_sink_slew  55
+
+# Sites kept free either side of every clock buffer and clock gate, so
+# the gated subtrees of the thread table do not pile up on a few rails
+set clock_cell_padding   10
+
+# --------------------------------------------------------------
+# Repair after the tree and after global routing
+# --------------------------------------------------------------
+
+# Hold inside the tile reads 4 to 6 ps worse when the top is timed flat
+# than alone, and extraction takes about 4 ps off the estimate, so the
+# tile keeps 15 ps over the SDC's hold uncertainty.
+set cts_setup_margin     10
+set hold_margin          15
+set route_setup_margin   5
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+set m2_adjustment        0.50
+set upper_adjustment     0.25
+
+# --------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------
+
+# Each flavour fills beside its own wells
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

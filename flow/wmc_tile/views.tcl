@@ -37,9 +37,13 @@ if {$corner eq "SS"} {
 # port driver is left out of the SDC here, as it would be counted into
 # every arc of the view.
 set ::env(FLOW_TIMING_VIEW) 1
+set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. common parasitics.tcl]
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_OUTPUT)_[string tolower $corner].spef
+read_spef $::env(FLOW_OUTPUT)_[string tolower $corner].spef
 
 set view [string tolower $corner]
 write_timing_model -library_name wmc_tile_$view $::env(FLOW_OUTPUT)_$view.lib
