@@ -11,7 +11,7 @@ include flow/rules.mk
 
 all: layout
 
-layout: $(TILE)-place $(TOP)-place
+layout: $(TILE)-gds $(TILE)-views $(TOP)-gds
 
 # --------------------------------------------------------------
 # Verification

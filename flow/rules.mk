@@ -190,9 +190,13 @@ TOP_SDC         := constraints/$(TOP).func.sdc
 TOP_RTL         ?= $(TILE_RTL)
 TOP_MACRO_LEFS  ?= $(TILE_BUILD)/$(TILE).lef
 TOP_MACRO_LIBS  ?= $(TILE_BUILD)/$(TILE)_ss.lib
-TOP_ENV          = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+TOP_MACRO_FAST_LIBS ?= $(TILE_BUILD)/$(TILE)_ff.lib
+TOP_ENV              = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+                       FLOW_MACRO_FAST_LIBS="$(TOP_MACRO_FAST_LIBS)"
+TOP_STAGE_FILES     := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/corners.tcl $(FLOW_COMMON)
 
-.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-place $(TOP)-check $(TOP)-early
+
+.PHONY: $(TOP)-cts $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-synth $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-place $(TOP)-check $(TOP)-early
 
 # --------------------------------------------------------------
 # Synthesis, with the tile as a box
@@ -259,6 +263,53 @@ $(TOP)-floorplan: $(TOP_BUILD)/1_floorplan.odb
 $(TOP)-scan:      $(TOP_BUILD)/2_scan.odb
 $(TOP)-pdn:       $(TOP_BUILD)/3_pdn.odb
 $(TOP)-place:     $(TOP_BUILD)/4_place.odb
+
+# --------------------------------------------------------------
+# Clock tree, routing, final database
+# --------------------------------------------------------------
+
+$(TOP_BUILD)/digests/cts: $(TOP_BUILD)/4_place.odb $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS) $(TOP_SDC) \
+        $(TOP_FLOW)/cts.tcl $(LAYOUT_HOOKS)/cts.tcl $(TOP_STAGE_FILES) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/digests/cts
+	$(call run_stage,cts,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/4_place FLOW_OUTPUT=$(TOP_BUILD)/5_cts \
+	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	    $(LAYOUT_COMMAND) $(TOP_FLOW)/cts.tcl,$(TOP_BUILD))
+
+$(TOP_BUILD)/digests/route: $(TOP_BUILD)/5_cts.odb $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_STAGE_FILES) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/digests/route
+	$(call run_stage,route,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/5_cts FLOW_OUTPUT=$(TOP_BUILD)/6_route \
+	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports $(LAYOUT_COMMAND) $(TOP_FLOW)/route.tcl,$(TOP_BUILD))
+
+$(TOP_BUILD)/digests/final: $(TOP_BUILD)/6_route.odb $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_STAGE_FILES) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/7_final.odb $(TOP_BUILD)/7_final.def $(TOP_BUILD)/7_final.v: $(TOP_BUILD)/digests/final
+	$(call run_stage,final,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/6_route FLOW_OUTPUT=$(TOP_BUILD)/7_final \
+	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports $(LAYOUT_COMMAND) $(TOP_FLOW)/finish.tcl,$(TOP_BUILD))
+
+$(TOP)-cts:   $(TOP_BUILD)/5_cts.odb
+$(TOP)-route: $(TOP_BUILD)/6_route.odb
+$(TOP)-final: $(TOP_BUILD)/7_final.odb
+
+# --------------------------------------------------------------
+# Stream, with the tile's GDS merged in
+# --------------------------------------------------------------
+
+# PLATFORM_QUERY, STREAM_TECH, STREAM_LEFS, STREAM_GDS and PYTHON_EXE as in the tile's rules
+$(TOP_BUILD)/digests/gds: $(TOP_BUILD)/7_final.def $(TILE_BUILD)/$(TILE).gds $(TOP_MACRO_LEFS) \
+        scripts/merge_top_gds.py flow/common/platform.tcl FORCE
+	$(call digest,$(STREAM_GDS))
+
+$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/digests/gds
+	$(call run_stage,gds,$(PYTHON_EXE) scripts/merge_top_gds.py --def $(TOP_BUILD)/7_final.def \
+	    --tech $(STREAM_TECH) $(addprefix --lef ,$(STREAM_LEFS) $(TOP_MACRO_LEFS)) \
+	    $(addprefix --gds ,$(STREAM_GDS)) --block $(TILE_BUILD)/$(TILE).gds --top $(TOP) --out $@,$(TOP_BUILD))
+
+$(TOP)-gds: $(TOP_BUILD)/$(TOP).gds
 
 $(TOP)-check: $(TOP_BUILD)/4_place.odb
 	python3 scripts/check_floorplan.py $(TOP) $(TOP_BUILD)/4_place.def --lef $(TOP_MACRO_LEFS)

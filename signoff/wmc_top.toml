@@ -2,12 +2,28 @@
 # wmc_top.toml  Sign-off configuration of the coalescer block
 # ==============================================================
 
-include = "signoff/wmc_top.limits.toml"
+include = ["signoff/wmc_top.limits.toml", "signoff/wmc_top.sources.toml"]
 design  = "design.json"
+
+# A layout built elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/wmc_top"
 
 [files]
 synth = "build/wmc_top/synth/wmc_top.v"
-def   = "build/wmc_top/4_place.def"
+def   = "$layout/7_final.def"
+gds   = "$layout/wmc_top.gds"
+
+# --------------------------------------------------------------
+# Supply sources
+# --------------------------------------------------------------
+
+# The feed points under the core bumps are committed, because a missing
+# include stops the whole run. They must equal those that the grid stage
+# writes, so a changed outline or bump array shows here.
+[[rebuilt]]
+committed = "signoff/wmc_top.sources.toml"
+built     = "$layout/bump_sources.toml"
 
 # --------------------------------------------------------------
 # Modes
@@ -71,6 +87,28 @@ reason = "held by the host while reg_req is high, and read in the core only afte
 scheme = "qualified"
 from   = ["u_spine.u_registers.read_data_core"]
 reason = "held until the synchronized request falls, and loaded into reg_rdata only as the synchronized acknowledge rises"
+
+# --------------------------------------------------------------
+# Unread register port bits
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit at 10 to 15 or 24 to 31, so their capture flops are removed in synthesis"
+
+# --------------------------------------------------------------
+# Unread address bits
+# --------------------------------------------------------------
+
+# The two low bits of each thread's address pick a byte within its word.
+# Words are returned whole and aligned, so the bits are taken at the port
+# and never stored.
+[[allow]]
+what   = "unread_input"
+names  = ["sm*_req_addr[0]", "sm*_req_addr[1]", "sm*_req_addr[40]", "sm*_req_addr[41]", "sm*_req_addr[80]", "sm*_req_addr[81]", "sm*_req_addr[120]", "sm*_req_addr[121]", "sm*_req_addr[160]", "sm*_req_addr[161]", "sm*_req_addr[200]", "sm*_req_addr[201]", "sm*_req_addr[240]", "sm*_req_addr[241]", "sm*_req_addr[280]", "sm*_req_addr[281]"]
+reason = "byte-in-word bits of each thread address; the tile returns whole aligned words"
 
 # --------------------------------------------------------------
 # Scan

@@ -62,7 +62,16 @@ foreach site [bump_sites] {
 # Source table
 # --------------------------------------------------------------
 
+# The banner lets the file be committed as written, so that sign-off can
+# hold the committed copy equal to a fresh one
+set rule "# [string repeat = 62]"
 set channel [open $env(FLOW_OUTPUT) w]
+puts $channel $rule
+puts $channel "# wmc_top.sources.toml  Bump feed points of the core supplies"
+puts $channel $rule
+puts $channel ""
+puts $channel "# Written by flow/wmc_top/bump_sources.tcl from the grid stage."
+puts $channel ""
 puts $channel "\[power\]"
 foreach net {VDD VSS} {
     if {[llength [dict get $points $net]] == 0} {

@@ -64,7 +64,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitc
 
 # Each bump row has two VDD and two VSS straps on M8 under its pads, and
 # each bump column the same on M9, so every bump lands on two straps of its
-# own net whatever its place in the checkerboard. An offset counts to the
+# own net whatever its place in the checkerboard. The same four straps run
+# again midway between rows and between columns. M8 and M9 carry no
+# signals, so this costs no track. Without the midway straps the worst
+# drop at the workload's power (0.68 % on VSS) lay at the clock buffers
+# beside the keep-out, which has no core bump. An offset counts to the
 # centre line of the first strap of a set.
 set core [$block getCoreArea]
 lassign [lindex [bump_sites] 0] column row bump_x bump_y
@@ -74,8 +78,8 @@ set m8_offset [expr {fmod($bump_y - 1.5 * $bump_strap_step - [$core yMin] / doub
     + 10 * $bump_pitch, $bump_pitch)}]
 set strap_gap [expr {$bump_strap_step - $bump_strap_width}]
 
-# Two VDD and VSS pairs a row and a column
-foreach set_start {0 2} {
+# Two VDD and VSS pairs a row and a column, under the bumps and midway
+foreach set_start $bump_strap_sets {
     add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $strap_gap \
         -pitch $bump_pitch -offset [expr {$m8_offset + $set_start * $bump_strap_step}] \
         -extend_to_boundary

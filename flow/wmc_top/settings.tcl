@@ -55,6 +55,8 @@ set m7_strap_pitch    10.8
 set m7_strap_offset   2.0
 set bump_strap_width  1.6
 set bump_strap_step   4.0
+# Starts of the strap pairs in steps, under the bumps (0, 2) and midway
+set bump_strap_sets   {0 2 5 7}
 set m6_m7_cut_pitch   0.078
 set m8_m9_cut_pitch   0.114
 
@@ -69,3 +71,49 @@ set setup_margin  0
 # keep-out's east edge
 set port_fence_width      24.0
 set register_fence_reach  30.0
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# The SM inputs run straight into the tiles, so their setup and hold
+# window at a tile pin shrinks by the 5 % derates on the whole clock
+# latency, the tile's own tree included. SLVT buffers and a BUFx24 root
+# take the mean register latency from 529 to 451 ps at SS and widen that
+# window from 9 to at least 27 ps after extraction.
+set clock_root_buffer    BUFx24_ASAP7_75t_SL
+set clock_buffers        {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_max_skew       30
+set clock_max_sink_slew  55
+
+# Sites kept free either side of every clock buffer and clock gate, so
+# the buffers that gather at the clock entry beside the keep-out do not
+# share a few rails
+set clock_cell_padding   10
+
+# --------------------------------------------------------------
+# Repair after the tree and after global routing
+# --------------------------------------------------------------
+
+set cts_setup_margin     10
+set hold_margin          10
+set route_setup_margin   5
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+set m2_adjustment        0.50
+set upper_adjustment     0.25
+
+# --------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------
+
+# Each flavour fills beside its own wells
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

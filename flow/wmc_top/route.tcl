@@ -1,0 +1,73 @@
+# ==============================================================
+# route.tcl  Global route, repair, fill and detailed route
+# ==============================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common constraints.tcl]
+source [file join [file dirname [info script]] .. common clock_padding.tcl]
+
+read_db $env(FLOW_INPUT).odb
+set clock_tree_built 1
+read_constraints $env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+set_dont_use $layout_dont_use_cells
+
+set reports $env(FLOW_REPORTS)
+file mkdir $reports
+
+# --------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------
+
+# Signals and clocks stay on M2 to M7, and M8 and M9 carry only the bump
+# straps. M2 gives up more capacity for the rails' pin access.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 $m2_adjustment
+set_global_routing_layer_adjustment M3-$max_routing_layer $upper_adjustment
+
+global_route -congestion_report_file $reports/congestion.rpt
+
+# --------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+pad_clock_cells $clock_cell_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1 > $reports/groute_hold.rpt
+
+# --------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------
+
+# Fill and decap go in ahead of the router, so that no later cell can
+# break spacing to a wire
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $reports/route_placement.rpt
+
+# --------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+write_db $env(FLOW_OUTPUT).odb
+write_def $env(FLOW_OUTPUT).def
