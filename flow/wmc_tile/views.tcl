@@ -36,14 +36,21 @@ if {$corner eq "SS"} {
 # takes the slow clock-to-output and hides hold misses at the top. The
 # port driver is left out of the SDC here, as it would be counted into
 # every arc of the view.
+# A placed tile, as CI gives for the top's early check, has no wires to
+# extract and no tree, so its view takes placement estimates and ideal clocks.
 set ::env(FLOW_TIMING_VIEW) 1
-set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. common parasitics.tcl]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT)_[string tolower $corner].spef
-read_spef $::env(FLOW_OUTPUT)_[string tolower $corner].spef
+if {[file tail $::env(FLOW_INPUT)] eq "4_place"} {
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics -placement
+} else {
+    set clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(FLOW_OUTPUT)_[string tolower $corner].spef
+    read_spef $::env(FLOW_OUTPUT)_[string tolower $corner].spef
+}
 
 set view [string tolower $corner]
 write_timing_model -library_name wmc_tile_$view $::env(FLOW_OUTPUT)_$view.lib
