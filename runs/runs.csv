@@ -17,3 +17,7 @@ r07a,wmc_tile,clock tree,1c47615,8,,9748,,5.3,0,11.0,,,,707 tree buffers and 610
 r07b,wmc_tile,global route,1c47615,8,,,,7.6,0,14.7,0,,,26 edges one track over the adjusted capacity and none over the real one
 r07c,wmc_tile,detailed route,1c47615,8,,9866,56.0,11.3,0,11.2,0,0,5.1,0 router violations; 501325 um of wire; IR before the grid change VDD 1.90 % VSS 1.24 %
 r07d,wmc_tile,sign-off,1c47615,8,,9866,56.0,8.9,0,11.3,0,0,5.1,whole run FAIL on structure and a stale pending row; IR VDD 0.28 % VSS 0.21 %; DRC and LVS pass
+r08a,wmc_top,clock tree,9fd70ce,8,,,,-10.8,-86.5,9.8,,,,placement estimate; SLVT tree with a BUFx24 root; 20 clock buffers in one column 30 um east of the keep-out
+r08b,wmc_top,global route,9fd70ce,8,,,,-26.7,-245.6,7.2,0,,,global-route estimate reads the SM paths 35 ps worse than extraction; 5688 edges over the adjusted capacity with free tracks
+r08c,wmc_top,detailed route,9fd70ce,8,30457,149700,83,11.3,0,1.6,0,0,22.1,8052 hold buffers; IR VDD 0.42 % VSS 0.49 % with midway M8 and M9 straps (0.54 and 0.68 % without)
+r08d,wmc_top,sign-off,9fd70ce,8,30457,149700,83,9.3,0,2.7,0,0,22.1,whole run FAIL on port buffers of the SM ports, levels, record and a stale pending row; DRC and LVS pass
