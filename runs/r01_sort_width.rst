@@ -1,6 +1,6 @@
-=====================================
+======================================
 r01 First synthesis and the sort width
-=====================================
+======================================
 
 The full tile RTL was synthesized at the SS corner with LVT cells only, at both
 sort widths that the RTL supports (commit a609e7f). The counts are given in the

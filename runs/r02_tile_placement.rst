@@ -1,6 +1,6 @@
-======================================
+=========================================
 r02 First full-size placement of the tile
-======================================
+=========================================
 
 The tile went through synthesis, floorplan, scan swap, power grid, placement,
 chain stitching and repair at full size (commit a2007da, four threads). The

@@ -1,6 +1,6 @@
-=================================
+==================================
 r03 Tile budgets on the spine edge
-=================================
+==================================
 
 The tile's SDC gave the spine 400 ps on its inputs and 600 ps on its outputs,
 while the specification gave 665 ps to both. Both sides were set to 665 ps and

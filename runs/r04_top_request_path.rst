@@ -1,6 +1,6 @@
-=====================================
+======================================
 r04 Top placement and the request path
-=====================================
+======================================
 
 The first top placement used stand-in tile views (commit ee39a7b). Its worst
 path ran from a tile's issue register through up to 250 um of top wire, the
