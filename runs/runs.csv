@@ -21,3 +21,4 @@ r08a,wmc_top,clock tree,9fd70ce,8,,,,-10.8,-86.5,9.8,,,,placement estimate; SLVT
 r08b,wmc_top,global route,9fd70ce,8,,,,-26.7,-245.6,7.2,0,,,global-route estimate reads the SM paths 35 ps worse than extraction; 5688 edges over the adjusted capacity with free tracks
 r08c,wmc_top,detailed route,9fd70ce,8,30457,149700,83,11.3,0,1.6,0,0,22.1,8052 hold buffers; IR VDD 0.42 % VSS 0.49 % with midway M8 and M9 straps (0.54 and 0.68 % without)
 r08d,wmc_top,sign-off,9fd70ce,8,30457,149700,83,9.3,0,2.7,0,0,22.1,whole run FAIL on port buffers of the SM ports, levels, record and a stale pending row; DRC and LVS pass
+r09,wmc_tile,sign-off,f6c04db,8,49869,9819,56.0,8.9,0,11.3,0,0,5.1,whole run with --record: SIGNOFF PASS; IR at the power-virus window VDD 0.28 % VSS 0.21 %; 16.1 mW

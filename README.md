@@ -12,35 +12,46 @@ The core clock is 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 
 ![Placed top: two rows of four tiles on either side of the spine, keep-out at the west end](doc/images/top_place.png)
 
-**Status: not signed off.** The block is at the trial-netlist stage: RTL,
-testbench, constraints and the flow through placement at full size. Clock
-trees, routing, IR drop and the whole sign-off run are still open.
+**Status: not signed off.** Both levels are routed and streamed at full size
+and have a whole sign-off run on record. The tile gives **SIGNOFF PASS**
+(run r09): setup +8.9 ps at SS, hold +11.3 ps at FF, static IR 0.28 % against
+0.8 % at the power-virus window, DRC and LVS clean. The top passes slack
+(setup +9.3 ps, hold +2.7 ps), clocks, DRC, LVS, grid and routing, and fails on
+the SM ports' missing port buffers, on the tile run it read and on its record
+(r08d). Flat hold across the hierarchy misses by 1.4 ps, the routed tile sits
+at 56 % utilization against 52 %, and the top's IR has not yet been taken at
+the power-virus window. RTL freeze is not declared. Every open item stands in
+`signoff/pending`; short excerpts of both sign-off runs are in
+`runs/excerpts/`.
 
 ## Targets and results
 
 Each figure names the run in `runs/runs.csv` that gave it, and that table names
 the commit of each run. The bench figures come from the sign-off command's
-bench check of the workload run (`test=workload`) at commit `51fed97`, where CI
-also passed (12 steps, 16 minutes).
+bench check of the workload run (`test=workload`) in the tile's whole run r09
+(commit `f6c04db`). CI passed on commit `887bd8b` (12 steps, 12 minutes).
 
 | Target (Specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5 % OCV, 28 ps uncertainty | 943 ps | tile placed WNS +31.1 ps, ideal clocks | r03c | open: no clock tree yet |
-| Top setup at SS, tiles by their views | 943 ps | placed WNS +56.4 ps, global route +39.3 ps, ideal clocks | r06, r06b | open: no clock tree yet |
-| Hold at FF, 8 ps uncertainty | 0 ps | not run | | open |
+| Core clock at SS, 5 % OCV, 28 ps uncertainty | 943 ps | tile signed-off setup +8.9 ps, extracted, clocks propagated | r09 | met at the tile |
+| Top setup at SS, tiles by their views | 943 ps | signed-off setup +9.3 ps, hold +2.7 ps at FF | r08d | met at the top |
+| Hold at FF, 8 ps uncertainty | 0 ps | tile +11.3 ps, top +2.7 ps, flat -1.4 ps | r09, r08d, flat timing | open: flat hold |
 | Warp interval times sort width | at most 32 | 4.00 x 8 = 32 | test=workload | met |
 | First-line latency | at most 16 cycles | 13 | test=workload | met |
 | Both cache ports busy under the power virus | every cycle | 100 % | test=workload | met |
 | Lone tile, four-sector warps (Specification 10.2) | at most 11 cycles | 10.5 | test=rates | met |
 | Transpose read | 16 return cycles | 16 | test=rates | met |
 | Merge-table loop | one beat a cycle, one cycle | one cycle, not on the worst paths | r02 | met at placement |
-| SLVT share | at most 32 % | 4.2 % (tile) | r03c | met at placement |
-| Tile utilization | 52 % | 51.9 % | r03c | met |
+| SLVT share | at most 32 % | 6.0 % of all cells (tile 5.1 %, spine 22.1 %) | check_targets on r07c and r08c | met |
+| Tile utilization | 52 % | 51.9 % placed, 56.0 % routed | r03c, r07c | open: outline to grow at RTL freeze |
 | Die aspect | about 3:2 | 532.4 x 345.8 um (1.54) | r06 | met, outline not frozen |
 | Channels between tiles | at most 10 um | 9.78 um | r06 | met |
-| Keep-out, cells and M1 to M7 | 20 x 20 um | 20 x 20 um at the spine's west end, M8 and M9 cut above it | r06 | met at placement |
-| Global route overflow, top | 0 | 0 | r06b | met |
-| Static IR, flat, 1.25 x power virus | 3 % a rail | not run | | open |
+| Keep-out, cells and M1 to M7 | 20 x 20 um | 20 x 20 um at the spine's west end, M8 and M9 cut above it | r08d | met |
+| Routing, both levels | 0 violations | 0 router violations, DRC and LVS clean | r09, r08d | met |
+| Static IR, tile at the power virus | 0.8 % | VDD 0.28 %, VSS 0.21 % | r09 | met |
+| Static IR, top | 1.6 % | VDD 0.42 %, VSS 0.49 %, at the whole-run load | r08c | open: not at the power-virus window |
+| Static IR, flat, 1.25 x power virus | 3 % a rail | VDD 0.78 %, VSS 0.81 %, on the same load | flat_ir | open, as above |
+| Port buffers on every switching port | all ports | SM ports unbuffered | r08d | open |
 | Tile size | about 24,000 cells | 49,905 synthesized | r01 | above the estimate, within the size bar |
 
 The bench runs, coverage and mutants are checked by the sign-off command's
@@ -57,7 +68,7 @@ a clean clone.
 
 | Command | What it does |
 |---|---|
-| `make` | every level through placement (tile, its views, top) |
+| `make` | both levels to routed databases and GDS, with the tile's views |
 | `make unit` | unit benches of the sort and merge front, the tile and the spine |
 | `make bench` | the twelve runs of the top-level testbench in Verilator |
 | `make model-test` | tests of the Python reference model |
