@@ -60,7 +60,7 @@ that does not exist yet.
 |      | um2 of the 4,500 um2 estimated for |          | um2 at 52 %. The outline is set from the   |                            |
 |      | a tile.                            |          | first synthesis.                           |                            |
 +------+------------------------------------+----------+--------------------------------------------+----------------------------+
-| R10  | A keep-out in mid-spine leaves two | medium   | Keep-out at the spine's west end under     | top global route (open)    |
+| R10  | A keep-out in mid-spine leaves two | medium   | Keep-out at the spine's west end under     | top global route, r06b     |
 |      | 14.7 um corridors for about 646    |          | tile column 0, and every tile's spine pins |                            |
 |      | nets.                              |          | in the eastern 60 % of its edge.           |                            |
 +------+------------------------------------+----------+--------------------------------------------+----------------------------+
@@ -101,8 +101,8 @@ so each led to the fix shown.
 |      | loads on the other port and waits  |          |      | reserve, no load issues.               |                            |
 |      | for ever.                          |          |      |                                        |                            |
 +------+------------------------------------+----------+------+----------------------------------------+----------------------------+
-| S4   | The core's M8 and M9 straps cross  | high     | yes  | Straps cut out of the keep-out square, | top power grid and IR      |
-|      | the sensor bump's landing and via  |          |      | the opening shown in the abstract, and | (open)                     |
+| S4   | The core's M8 and M9 straps cross  | high     | yes  | Straps cut out of the keep-out square, | top grid and IR, r08;      |
+|      | the sensor bump's landing and via  |          |      | the opening shown in the abstract, and | top abstract open          |
 |      | stack and short to its supply.     |          |      | IR analysed with the straps cut.       |                            |
 +------+------------------------------------+----------+------+----------------------------------------+----------------------------+
 | S5   | A store's credit returned after    | high     | yes  | The contract is extended. Every        | drain                      |
