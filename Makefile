@@ -3,6 +3,7 @@
 # ==============================================================
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 
 include tools/flow.mk
 include flow/rules.mk
