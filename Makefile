@@ -12,7 +12,7 @@ include flow/rules.mk
 
 all: layout
 
-layout: $(TILE)-gds $(TILE)-views $(TOP)-gds
+layout: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP_BUILD)/bump_sources.toml
 
 # --------------------------------------------------------------
 # Verification

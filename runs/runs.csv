@@ -22,3 +22,4 @@ r08b,wmc_top,global route,9fd70ce,8,,,,-26.7,-245.6,7.2,0,,,global-route estimat
 r08c,wmc_top,detailed route,9fd70ce,8,30457,149700,83,11.3,0,1.6,0,0,22.1,8052 hold buffers; IR VDD 0.42 % VSS 0.49 % with midway M8 and M9 straps (0.54 and 0.68 % without)
 r08d,wmc_top,sign-off,9fd70ce,8,30457,149700,83,9.3,0,2.7,0,0,22.1,whole run FAIL on port buffers of the SM ports, levels, record and a stale pending row; DRC and LVS pass
 r09,wmc_tile,sign-off,f6c04db,8,49869,9819,56.0,8.9,0,11.3,0,0,5.1,whole run with --record: SIGNOFF PASS; IR at the power-virus window VDD 0.28 % VSS 0.21 %; 16.1 mW
+r10,both,make from a clean clone,1477001,8,,,,,,,,,,plain make rebuilt both levels to GDS with the tile views in 3 min 33 s; the top's bump feed points equal the committed ones
