@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/rules.mk
 
-.PHONY: pictures all layout unit bench four-state model model-test lint ci ci-flow ci-signoff signoff clean
+.PHONY: pictures all layout unit bench four-state model model-test own-checks signoff clean
 
 all: layout
 
@@ -37,22 +37,27 @@ model:
 	model/murphi/run.sh
 
 # --------------------------------------------------------------
-# Continuous integration
-# --------------------------------------------------------------
-
-ci-signoff:
-	signoff run signoff/$(TILE).toml --only lock,design,bench --out build/signoff/$(TILE).ci
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/$(TOP).ci
-
-ci-flow: $(TILE)-place $(TILE)-check $(TILE)-equiv $(TILE)-early $(TOP)-synth $(TOP)-early
-
-# --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
 
+# The project's own checks cover what the sign-off command does not
+# measure; flat IR reads both levels' sign-off results, so it comes last.
+own-checks:
+	tools/flat_timing.sh
+	scripts/scan_shift.sh $(TILE)
+	scripts/scan_shift.sh $(TOP)
+	python3 scripts/check_targets.py
+	$(FOUR_STATE_COMMAND)
+
+# Every check runs even when one before it fails, and any failure fails
+# the target
 signoff: layout
-	signoff run signoff/$(TILE).toml
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(TILE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	python3 scripts/flat_ir.py || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/$(TILE) build/$(TOP) build/signoff build/unit build/bench

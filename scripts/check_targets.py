@@ -115,8 +115,8 @@ def main():
     parser.add_argument("--tile-netlist", default=os.environ.get("TILE_NETLIST", "build/wmc_tile/7_final.v"))
     parser.add_argument("--tile-def", default=os.environ.get("TILE_DEF", "build/wmc_tile/7_final.def"))
     parser.add_argument("--tile-lef", default=os.environ.get("TILE_LEF", "build/wmc_tile/wmc_tile.lef"))
-    parser.add_argument("--top-netlist", default=os.environ.get("TOP_NETLIST", "build/wmc_top_route/7_final.v"))
-    parser.add_argument("--top-def", default=os.environ.get("TOP_DEF", "build/wmc_top_route/7_final.def"))
+    parser.add_argument("--top-netlist", default=os.environ.get("TOP_NETLIST", "build/wmc_top/7_final.v"))
+    parser.add_argument("--top-def", default=os.environ.get("TOP_DEF", "build/wmc_top/7_final.def"))
     arguments = parser.parse_args()
     os.chdir(ROOT)
 

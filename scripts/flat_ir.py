@@ -147,7 +147,7 @@ def main():
     parser = argparse.ArgumentParser(description="Flat static IR drop of the top and its tiles.")
     parser.add_argument("--top-ir", default=os.environ.get("TOP_IR", "build/signoff/wmc_top/ir"))
     parser.add_argument("--tile-ir", default=os.environ.get("TILE_IR", "build/signoff/wmc_tile/ir"))
-    parser.add_argument("--top-def", default=os.environ.get("TOP_DEF", "build/wmc_top_route/7_final.def"))
+    parser.add_argument("--top-def", default=os.environ.get("TOP_DEF", "build/wmc_top/7_final.def"))
     parser.add_argument("--tile-lef", default=os.environ.get("TILE_LEF", "build/wmc_tile/wmc_tile.lef"))
     parser.add_argument("--out", default=os.environ.get("FLAT_IR_OUT", "build/own_checks/ir"))
     arguments = parser.parse_args()

@@ -31,8 +31,8 @@ if {$mode ni {func shift}} {
     exit 1
 }
 
-set top_netlist  [require [setting FLAT_TOP_NETLIST  build/wmc_top_route/7_final.v]]
-set top_spef     [require [setting FLAT_TOP_SPEF     build/wmc_top_route/7_final.spef]]
+set top_netlist  [require [setting FLAT_TOP_NETLIST  build/wmc_top/7_final.v]]
+set top_spef     [require [setting FLAT_TOP_SPEF     build/wmc_top/7_final.spef]]
 set tile_netlist [require [setting FLAT_TILE_NETLIST build/wmc_tile/7_final.v]]
 set tile_spef    [require [setting FLAT_TILE_SPEF    build/wmc_tile/7_final.spef]]
 set sdc          [require constraints/wmc_top.$mode.sdc]

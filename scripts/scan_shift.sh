@@ -10,7 +10,7 @@ cd "$ROOT"
 
 LEVEL=${1:?usage: scan_shift.sh wmc_tile|wmc_top}
 TILE_NETLIST=${TILE_NETLIST:-build/wmc_tile/7_final.v}
-TOP_NETLIST=${TOP_NETLIST:-build/wmc_top_route/7_final.v}
+TOP_NETLIST=${TOP_NETLIST:-build/wmc_top/7_final.v}
 BUILD=${SCAN_BUILD:-build/own_checks/scan/$LEVEL}
 THREADS=${THREADS:-4}
 
