@@ -48,8 +48,10 @@ set outside [at_mean_arrival clk]
 # few microns of wire to the tile pin
 set sm_inputs  [get_ports {sm_req_valid sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
 set sm_outputs [get_ports {sm_req_ready sm_rsp_*}]
+# Hold at the SM inputs keeps 10 ps in the tile: timed flat across the
+# hierarchy these paths read 4 ps worse than through the tile's view
 set_input_delay  {*}$outside -max 400 $sm_inputs
-set_input_delay  {*}$outside -min 0   $sm_inputs
+set_input_delay  {*}$outside -min -10 $sm_inputs
 set_output_delay {*}$outside -max 400 $sm_outputs
 set_output_delay {*}$outside -min 0   $sm_outputs
 

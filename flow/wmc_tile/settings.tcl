@@ -8,11 +8,12 @@ set design wmc_tile
 # Floorplan
 # --------------------------------------------------------------
 
-# Cells and taps over core once placed. The outline is sized from the
-# synthesized area with scan flops, grown by what port buffers, taps and
-# repair add (6 % on the first placements).
+# Cells and taps over core once routed. The outline is sized from the
+# synthesized area with scan flops, grown by what port buffers, taps,
+# repair, the clock tree and hold repair add: 6 % at placement (r03c) and
+# 14 % once routed (r07c, 56.0 % of an outline grown by 6 %).
 set core_utilization   0.52
-set placement_growth   1.06
+set placement_growth   1.14
 
 # Height over width, as the 104 by 89 um of the first estimate
 set core_aspect        1.17
