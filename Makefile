@@ -8,11 +8,11 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/rules.mk
 
-.PHONY: pictures all layout unit bench four-state model model-test own-checks signoff clean
+.PHONY: pictures all layout handoff unit bench four-state model model-test own-checks signoff clean
 
-all: layout
+all: layout handoff
 
-layout: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP_BUILD)/bump_sources.toml
+layout: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(TOP_BUILD)/bump_sources.toml
 
 # --------------------------------------------------------------
 # Verification

@@ -34,7 +34,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Drivers and loads
 # --------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Left out when the block's timing views are written, because the view
+# would count the driver into every arc
+if {![info exists ::env(FLOW_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -116,7 +116,7 @@ $(TILE_BUILD)/digests/final: $(TILE_BUILD)/6_route.odb $(TILE_SDC) $(TILE_FLOW)/
         $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
-$(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.def $(TILE_BUILD)/7_final.v &: $(TILE_BUILD)/digests/final
+$(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.def $(TILE_BUILD)/7_final.v $(TILE_BUILD)/7_final.spef &: $(TILE_BUILD)/digests/final
 	$(call run_stage,final,FLOW_INPUT=$(TILE_BUILD)/6_route FLOW_OUTPUT=$(TILE_BUILD)/7_final \
 	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BUILD)/reports $(LAYOUT_COMMAND) $(TILE_FLOW)/finish.tcl)
 
@@ -196,7 +196,7 @@ TOP_ENV              = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TO
 TOP_STAGE_FILES     := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/corners.tcl $(FLOW_COMMON)
 
 
-.PHONY: $(TOP)-cts $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-synth $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-place $(TOP)-check $(TOP)-early
+.PHONY: $(TOP)-cts $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-views $(TOP)-synth $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-place $(TOP)-check $(TOP)-early
 
 # --------------------------------------------------------------
 # Synthesis, with the tile as a box
@@ -287,7 +287,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/digests/route
 $(TOP_BUILD)/digests/final: $(TOP_BUILD)/6_route.odb $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_STAGE_FILES) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
-$(TOP_BUILD)/7_final.odb $(TOP_BUILD)/7_final.def $(TOP_BUILD)/7_final.v: $(TOP_BUILD)/digests/final
+$(TOP_BUILD)/7_final.odb $(TOP_BUILD)/7_final.def $(TOP_BUILD)/7_final.v $(TOP_BUILD)/7_final.spef &: $(TOP_BUILD)/digests/final
 	$(call run_stage,final,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/6_route FLOW_OUTPUT=$(TOP_BUILD)/7_final \
 	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BUILD)/reports $(LAYOUT_COMMAND) $(TOP_FLOW)/finish.tcl,$(TOP_BUILD))
 
@@ -310,6 +310,48 @@ $(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/digests/gds
 	    $(addprefix --gds ,$(STREAM_GDS)) --block $(TILE_BUILD)/$(TILE).gds --top $(TOP) --out $@,$(TOP_BUILD))
 
 $(TOP)-gds: $(TOP_BUILD)/$(TOP).gds
+
+# --------------------------------------------------------------
+# Views of the block for chip integration
+# --------------------------------------------------------------
+
+# Each corner in a session of its own, with the tile's view of that corner
+$(TOP_BUILD)/digests/views: $(TOP_BUILD)/7_final.odb $(TOP_BUILD)/7_final.spef $(TOP_SDC) $(TOP_FLOW)/views.tcl \
+        $(TOP_MACRO_LEFS) $(TILE_BUILD)/$(TILE)_ss.lib $(TILE_BUILD)/$(TILE)_tt.lib $(TILE_BUILD)/$(TILE)_ff.lib \
+        $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL))
+
+$(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/$(TOP)_ss.lib &: $(TOP_BUILD)/digests/views
+	$(call run_stage,views_ss,FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS=$(TILE_BUILD)/$(TILE)_ss.lib \
+	    FLOW_CORNER=SS FLOW_INPUT=$(TOP_BUILD)/7_final FLOW_OUTPUT=$(TOP_BUILD)/$(TOP) FLOW_SDC=$(TOP_SDC) \
+	    $(LAYOUT_COMMAND) $(TOP_FLOW)/views.tcl,$(TOP_BUILD))
+
+$(TOP_BUILD)/$(TOP)_tt.lib $(TOP_BUILD)/$(TOP)_ff.lib: $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/digests/views
+	$(call run_stage,views_$*,FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS=$(TILE_BUILD)/$(TILE)_$*.lib \
+	    FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_INPUT=$(TOP_BUILD)/7_final FLOW_OUTPUT=$(TOP_BUILD)/$(TOP) \
+	    FLOW_SDC=$(TOP_SDC) $(LAYOUT_COMMAND) $(TOP_FLOW)/views.tcl,$(TOP_BUILD))
+
+$(TOP)-views: $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/$(TOP)_ss.lib $(TOP_BUILD)/$(TOP)_tt.lib $(TOP_BUILD)/$(TOP)_ff.lib
+
+# --------------------------------------------------------------
+# Hand-off
+# --------------------------------------------------------------
+
+# GDS, abstract, a timing view for each corner, netlist, SPEF and the SDC
+# of each mode, for each level, in one folder
+HANDOFF := build/handoff
+
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/$(1).gds $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF)/$(1)/
+	cp $(2)/7_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/7_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+endef
+
+handoff: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views
+	$(call handoff_level,$(TILE),$(TILE_BUILD))
+	$(call handoff_level,$(TOP),$(TOP_BUILD))
 
 $(TOP)-check: $(TOP_BUILD)/4_place.odb
 	python3 scripts/check_floorplan.py $(TOP) $(TOP_BUILD)/4_place.def --lef $(TOP_MACRO_LEFS)

@@ -15,6 +15,17 @@ def   = "$layout/7_final.def"
 gds   = "$layout/wmc_top.gds"
 
 # --------------------------------------------------------------
+# Power-virus window
+# --------------------------------------------------------------
+
+# The same window of the workload run as the tile's: back-to-back traffic
+# on every SM port and both cache ports busy. Each tile counts with its
+# own run's power over that window.
+[power]
+from_ns = 1300
+to_ns   = 1860
+
+# --------------------------------------------------------------
 # Supply sources
 # --------------------------------------------------------------
 

@@ -38,9 +38,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 
-# The core holds two rows of four tiles and the spine between them, with
-# the edge space outside it
-set rows  [expr {int(ceil((2 * $tile_height + $spine_height) / $row_height))}]
+# The core holds two rows of four tiles and the spine between them, a
+# strip of port-buffer rows outside each row of tiles, and the edge space
+# outside the core
+set rows  [expr {int(ceil((2 * ($tile_height + $port_strip) + $spine_height) / $row_height))}]
 set sites [expr {int(ceil((4 * $tile_width + 3 * $channel_width) / $site_width))}]
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $edge_space
@@ -51,8 +52,8 @@ set core        [$block getCoreArea]
 set core_west   [expr {[$core xMin] / double($dbu)}]
 set core_south  [expr {[$core yMin] / double($dbu)}]
 set core_north  [expr {[$core yMax] / double($dbu)}]
-set spine_south [expr {$core_south + $tile_height}]
-set spine_north [expr {$core_north - $tile_height}]
+set spine_south [expr {$core_south + $port_strip + $tile_height}]
+set spine_north [expr {$core_north - $port_strip - $tile_height}]
 
 puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um" \
     $tile_width $tile_height [expr {[[$block getDieArea] dx] / double($dbu)}] \
@@ -67,7 +68,7 @@ puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um"
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {$core_west + $column * ($tile_width + $channel_width)}]
     place_macro -macro_name u_tile_$column -location [list $x $spine_north] -orientation R0
-    place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $core_south] \
+    place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x [expr {$core_south + $port_strip}]] \
         -orientation MX
 }
 foreach inst [$block getInsts] {

@@ -36,15 +36,6 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# SM ports run straight across the edge strip to their tile pins. A buffer
-# would have to sit in the spine and turn that wire into a long detour, so
-# these nets are left alone.
-foreach port [$block getBTerms] {
-    if {[string match sm* [$port getName]]} {
-        [$port getNet] setDoNotTouch 1
-    }
-}
-
 # --------------------------------------------------------------
 # Spine fences
 # --------------------------------------------------------------
@@ -119,6 +110,8 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # Repair
 # --------------------------------------------------------------
 
+# Every switching port gets a buffer. The SM ports' buffers land in the
+# port strip straight across from their die pins and tile pins.
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports

@@ -13,6 +13,10 @@ set design wmc_top
 set channel_width  9.8
 set spine_height   50.0
 set edge_space     2.0
+# Rows between the core edge and each row of tiles hold the SM ports'
+# buffers: 12 rows, of which the 8 beyond the tile halo take 608 buffers a
+# tile at about a quarter of their sites
+set port_strip     3.24
 set tap_distance   25
 # Rows keep this far from the tiles' spine edge
 set tile_row_halo  1.0

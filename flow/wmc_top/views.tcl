@@ -1,0 +1,54 @@
+# ==============================================================
+# views.tcl  Block abstract and timing view of one corner
+# ==============================================================
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+
+# --------------------------------------------------------------
+# Libraries of the corner, the tile's view among them
+# --------------------------------------------------------------
+
+set corner $::env(FLOW_CORNER)
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lef $::env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+}
+foreach lib [platform_libs $corner] {
+    read_liberty $lib
+}
+foreach lib $::env(FLOW_MACRO_LIBS) {
+    read_liberty $lib
+}
+
+read_db $::env(FLOW_INPUT).odb
+
+# --------------------------------------------------------------
+# Abstract
+# --------------------------------------------------------------
+
+# Written with the slow corner, once for all corners. The obstructions
+# follow the drawn shapes instead of covering whole layers, so that chip
+# integration sees the opening in the M8 and M9 straps above the sensor
+# bump and the free M1 to M7 area of the keep-out.
+if {$corner eq "SS"} {
+    write_abstract_lef $::env(FLOW_OUTPUT).lef
+}
+
+# --------------------------------------------------------------
+# Timing view
+# --------------------------------------------------------------
+
+# One corner a session, with the routed parasitics and propagated clocks,
+# and without the SDC's port driver, which the view would count into
+# every arc.
+set ::env(FLOW_TIMING_VIEW) 1
+set clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_INPUT).spef
+
+set view [string tolower $corner]
+write_timing_model -library_name wmc_top_$view $::env(FLOW_OUTPUT)_$view.lib
