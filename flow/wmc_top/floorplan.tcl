@@ -44,7 +44,15 @@ set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set rows  [expr {int(ceil((2 * ($tile_height + $port_strip) + $spine_height) / $row_height))}]
 set sites [expr {int(ceil((4 * $tile_width + 3 * $channel_width) / $site_width))}]
 
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $edge_space
+# The core starts on the site and row grid, the die at the origin, with
+# the same space on opposite edges
+set core_x0 [expr {ceil($edge_space / $site_width - 1e-6) * $site_width}]
+set core_y0 [expr {ceil($edge_space / $row_height - 1e-6) * $row_height}]
+set core_x1 [expr {$core_x0 + $sites * $site_width}]
+set core_y1 [expr {$core_y0 + $rows * $row_height}]
+initialize_floorplan -site $site \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    -die_area  [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]]
 make_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

@@ -32,8 +32,17 @@ read_db $::env(FLOW_INPUT).odb
 # Written with the slow corner, once for all corners. The obstructions
 # follow the drawn shapes instead of covering whole layers, so that chip
 # integration sees the opening in the M8 and M9 straps above the sensor
-# bump and the free M1 to M7 area of the keep-out.
+# bump and the free M1 to M7 area of the keep-out. The keep-out's own
+# blockages only keep the block's cells and wires out; they are taken off
+# here, and the database is not written back.
 if {$corner eq "SS"} {
+    set block [ord::get_db_block]
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
     write_abstract_lef $::env(FLOW_OUTPUT).lef
 }
 
