@@ -12,9 +12,11 @@ OUT=${FLAT_TIMING_OUT:-build/own_checks/timing}
 THREADS=${THREADS:-4}
 mkdir -p "$OUT"
 
-# One corner a session: setup at SS and hold at FF, in both modes
+# One corner a session: setup at SS and hold at FF, in both modes, or the
+# sessions that FLAT_SESSIONS lists, separated by commas
+IFS=, read -r -a sessions <<< "${FLAT_SESSIONS:-SS func,SS shift,FF func,FF shift}"
 status=0
-for session in "SS func" "SS shift" "FF func" "FF shift"; do
+for session in "${sessions[@]}"; do
     read -r corner mode <<< "$session"
     log=$OUT/$corner.$mode.log
     FLAT_CORNER=$corner FLAT_MODE=$mode laypnr -exit -no_splash -threads "$THREADS" \
