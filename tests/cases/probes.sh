@@ -1,0 +1,183 @@
+#!/usr/bin/env bash
+# ==============================================================
+# probes.sh  Each of the project's own checks on a bad input
+# ==============================================================
+# Every probe makes one bad input, most of them from the built results of
+# 'make layout' and 'make signoff', and runs one own check on it. A probe
+# passes only when the check fails on that input, and, for the hand-written
+# abstract case, when the check also passes the good input beside it. Any
+# probe that cannot make its input fails.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+BUILD=${PROBE_BUILD:-build/probes}
+THREADS=${THREADS:-4}
+rm -rf "$BUILD"
+mkdir -p "$BUILD"
+
+passed=0
+failed=0
+
+# expect_fail NAME PATTERN COMMAND...: the check must exit 1 on its bad
+# input, with a line matching PATTERN that names the fault put in, so that a
+# failure for another cause does not count
+expect_fail() {
+    local name=$1
+    local pattern=$2
+    shift 2
+    local log=$BUILD/$name.log
+    "$@" > "$log" 2>&1
+    local status=$?
+    local line
+    line=$(grep -m1 -E "$pattern" "$log")
+    if [ "$status" -eq 1 ] && [ -n "$line" ]; then
+        printf 'pass  %-20s the check failed: %s\n' "$name" "$line"
+        passed=$((passed + 1))
+    else
+        printf 'FAIL  %-20s exit %d and no line /%s/ on a bad input (%s)\n' "$name" "$status" "$pattern" "$log"
+        failed=$((failed + 1))
+    fi
+}
+
+# expect_pass NAME COMMAND...: the check must pass its good input
+expect_pass() {
+    local name=$1
+    shift
+    local log=$BUILD/$name.log
+    if "$@" > "$log" 2>&1; then
+        printf 'pass  %-20s the check passed its good input\n' "$name"
+        passed=$((passed + 1))
+    else
+        printf 'FAIL  %-20s the check failed its good input (%s)\n' "$name" "$log"
+        failed=$((failed + 1))
+    fi
+}
+
+# made NAME FILE: the bad input exists, or the probe fails
+made() {
+    if [ -s "$2" ]; then
+        return 0
+    fi
+    printf 'FAIL  %-20s its bad input %s was not made\n' "$1" "$2"
+    failed=$((failed + 1))
+    return 1
+}
+
+# --------------------------------------------------------------
+# Abstract: an M8 strap over the keep-out (hand-written case)
+# --------------------------------------------------------------
+
+expect_pass abstract_open python3 scripts/check_abstract.py \
+    tests/cases/abstract/open.lef tests/cases/abstract/keep_out.def
+expect_fail abstract_strap 'OBS on M8 .* over the keep-out' python3 scripts/check_abstract.py \
+    tests/cases/abstract/strap_over_keep_out.lef tests/cases/abstract/keep_out.def
+
+# --------------------------------------------------------------
+# Layout targets
+# --------------------------------------------------------------
+
+# Utilization: the tile's rows cut by a tenth
+python3 - build/wmc_tile/7_final.def "$BUILD/tile_rows.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+cut = lambda found: f"{found.group(1)}{int(int(found.group(2)) * 0.9)}{found.group(3)}"
+text, rows = re.subn(r"(^ROW .* DO )(\d+)( BY 1 )", cut, text, flags=re.M)
+if rows:
+    open(sys.argv[2], "w").write(text)
+PYTHON
+made utilization "$BUILD/tile_rows.def" && \
+    expect_fail utilization '^MISS  utilization' python3 scripts/check_targets.py --tile-def "$BUILD/tile_rows.def"
+
+# Channels: tile 1 moved 1 um east
+python3 - build/wmc_top/7_final.def "$BUILD/top_channel.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+move = lambda found: f"{found.group(1)}{int(found.group(2)) + 1000}{found.group(3)}"
+text, moved = re.subn(r"(- u_tile_1 wmc_tile .*?\( )(\d+)( \d+ \))", move, text)
+if moved == 1:
+    open(sys.argv[2], "w").write(text)
+PYTHON
+made channels "$BUILD/top_channel.def" && \
+    expect_fail channels '^MISS  channels' python3 scripts/check_targets.py --top-def "$BUILD/top_channel.def"
+
+# SLVT share: every RVT cell of the tile swapped for SLVT
+sed -E 's/^(\s*[A-Za-z0-9]+)_ASAP7_75t_R(\s)/\1_ASAP7_75t_SL\2/' build/wmc_tile/7_final.v > "$BUILD/tile_slvt.v"
+made slvt "$BUILD/tile_slvt.v" && \
+    expect_fail slvt '^MISS  SLVT share' python3 scripts/check_targets.py --tile-netlist "$BUILD/tile_slvt.v"
+
+# --------------------------------------------------------------
+# Scan shift: the first scan input of the tile tied low
+# --------------------------------------------------------------
+
+python3 - build/wmc_tile/7_final.v "$BUILD/tile_broken_chain.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text, tied = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", text, count=1)
+if tied == 1:
+    open(sys.argv[2], "w").write(text)
+PYTHON
+made scan_shift "$BUILD/tile_broken_chain.v" && \
+    expect_fail scan_shift 'SCAN FAIL: [0-9]+ faults' env TILE_NETLIST="$BUILD/tile_broken_chain.v" SCAN_BUILD="$BUILD/scan" \
+        THREADS="$THREADS" scripts/scan_shift.sh wmc_tile
+
+# --------------------------------------------------------------
+# Flat timing: every capacitance of the top's parasitics times 20
+# --------------------------------------------------------------
+
+python3 - build/wmc_top/7_final.spef "$BUILD/top_heavy.spef" <<'PYTHON'
+import sys
+section = None
+with open(sys.argv[1]) as spef, open(sys.argv[2] + ".part", "w") as out:
+    for line in spef:
+        words = line.split()
+        if words and words[0].startswith("*"):
+            section = words[0]
+            if section == "*D_NET" and len(words) == 3:
+                line = f"*D_NET {words[1]} {float(words[2]) * 20:g}\n"
+        elif section == "*CAP" and len(words) in (3, 4):
+            line = " ".join(words[:-1] + [f"{float(words[-1]) * 20:g}"]) + "\n"
+        out.write(line)
+import os
+os.rename(sys.argv[2] + ".part", sys.argv[2])
+PYTHON
+made flat_timing "$BUILD/top_heavy.spef" && \
+    expect_fail flat_timing 'FLAT TIMING FAIL: func setup at SS' env FLAT_CORNER=SS FLAT_MODE=func FLAT_TOP_SPEF="$BUILD/top_heavy.spef" \
+        FLAT_SESSIONS="SS func" FLAT_TIMING_OUT="$BUILD/flat_timing" THREADS="$THREADS" tools/flat_timing.sh
+
+# --------------------------------------------------------------
+# Flat IR: the tile's VDD map 30 mV lower
+# --------------------------------------------------------------
+
+mkdir -p "$BUILD/tile_ir"
+cp build/signoff/wmc_tile/ir/* "$BUILD/tile_ir/" 2>/dev/null
+python3 - "$BUILD/tile_ir/VDD.voltage.csv" <<'PYTHON'
+import csv, sys
+rows = list(csv.DictReader(open(sys.argv[1], newline="")))
+if rows:
+    with open(sys.argv[1], "w", newline="") as table:
+        writer = csv.DictWriter(table, fieldnames=list(rows[0]))
+        writer.writeheader()
+        for row in rows:
+            row["Voltage"] = f"{float(row['Voltage']) - 0.030:.6f}"
+            writer.writerow(row)
+PYTHON
+made flat_ir "$BUILD/tile_ir/VDD.voltage.csv" && \
+    expect_fail flat_ir 'FLAT IR FAIL: .*VDD' python3 scripts/flat_ir.py --tile-ir "$BUILD/tile_ir" --out "$BUILD/flat_ir"
+
+# --------------------------------------------------------------
+# Four-state: an SM return valid that resets to X
+# --------------------------------------------------------------
+
+copy=$BUILD/four_state_copy
+mkdir -p "$copy"
+cp -r design.json rtl tb tests tools "$copy/"
+sed -i "s/sm_rsp_valid    <= 1'b0;/sm_rsp_valid    <= 1'bx;/" "$copy/rtl/wmc_scatter.sv"
+if grep -q "sm_rsp_valid    <= 1'bx;" "$copy/rtl/wmc_scatter.sv"; then
+    expect_fail four_state 'sm_req_ready or sm_rsp_valid unknown after reset' env OUT="$PWD/$BUILD/four_state" "$copy/tools/four_state.sh"
+else
+    printf 'FAIL  %-20s its bad input was not made\n' four_state
+    failed=$((failed + 1))
+fi
+
+echo "probes: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
