@@ -78,7 +78,7 @@ module wmc_sort #(
   // --------------------------------------------------------------
 
   // Entry 0 is the step at the input
-  logic                 valid_q [LATENCY+1];
+  logic [LATENCY:0]     valid_q;
   logic [SIDE_BITS-1:0] side_q  [LATENCY+1];
 
   assign valid_q[0] = in_valid;
