@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/rules.mk
 
-.PHONY: pictures all layout handoff unit bench four-state model model-test own-checks signoff clean
+.PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean
 
 all: layout handoff
 
@@ -47,7 +47,12 @@ own-checks:
 	scripts/scan_shift.sh $(TILE)
 	scripts/scan_shift.sh $(TOP)
 	python3 scripts/check_targets.py
+	python3 scripts/check_abstract.py $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/7_final.def
 	$(FOUR_STATE_COMMAND)
+
+# Each own check on a bad input; reads the results of make signoff
+probes:
+	tests/cases/probes.sh
 
 # Every check runs even when one before it fails, and any failure fails
 # the target
