@@ -110,18 +110,6 @@ names  = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "r
 reason = "no register has a writable bit at 10 to 15 or 24 to 31, so their capture flops are removed in synthesis"
 
 # --------------------------------------------------------------
-# Unread address bits
-# --------------------------------------------------------------
-
-# The two low bits of each thread's address pick a byte within its word.
-# Words are returned whole and aligned, so the bits are taken at the port
-# and never stored.
-[[allow]]
-what   = "unread_input"
-names  = ["sm*_req_addr[0]", "sm*_req_addr[1]", "sm*_req_addr[40]", "sm*_req_addr[41]", "sm*_req_addr[80]", "sm*_req_addr[81]", "sm*_req_addr[120]", "sm*_req_addr[121]", "sm*_req_addr[160]", "sm*_req_addr[161]", "sm*_req_addr[200]", "sm*_req_addr[201]", "sm*_req_addr[240]", "sm*_req_addr[241]", "sm*_req_addr[280]", "sm*_req_addr[281]"]
-reason = "byte-in-word bits of each thread address; the tile returns whole aligned words"
-
-# --------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------
 

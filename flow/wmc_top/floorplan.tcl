@@ -130,10 +130,45 @@ foreach row [$block getRows] {
 # Taps
 # --------------------------------------------------------------
 
-# A halo of half a channel takes the rows out of the channels, so only the
-# spine holds cells
+# Rows stay in the channels, so that the rows run unbroken from the south
+# port strip to the north one, since the sign-off placement check stops with
+# a range error on rows that leave gaps in y. The channels' taps are taken
+# out again and placement blockages keep the channels empty, so the logic
+# stays in the spine and the port strips.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-    -halo_width_x [expr {$channel_width / 2}] -halo_width_y $tile_row_halo
+    -halo_width_x $tile_row_halo -halo_width_y $tile_row_halo
+
+set channels {}
+for {set column 0} {$column < 3} {incr column} {
+    set west_tile [[$block findInst u_tile_$column] getBBox]
+    set east_tile [[$block findInst u_tile_[expr {$column + 1}]] getBBox]
+    foreach tile_row [list [list [expr {$core_south + $port_strip}] $spine_south] \
+                           [list $spine_north [expr {$core_north - $port_strip}]]] {
+        lassign $tile_row south north
+        lappend channels [list [$west_tile xMax] [expr {round($south * $dbu)}] \
+                               [$east_tile xMin] [expr {round($north * $dbu)}]]
+    }
+}
+
+set channel_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            odb::dbInst_destroy $inst
+            incr channel_taps
+            break
+        }
+    }
+}
+foreach channel $channels {
+    create_blockage -region [lmap value $channel {expr {$value / double($dbu)}}]
+}
+puts "floorplan: [llength $channels] channel blockages, $channel_taps taps taken out of them"
 
 # --------------------------------------------------------------
 # SM pins

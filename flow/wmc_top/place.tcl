@@ -87,8 +87,11 @@ fence_units cache_ports [list $port_fence_west $fence_south [$core xMax] $fence_
 # Register block, event counters and the core reset synchronizer at the
 # west end, around the keep-out and beside the register and clock pins
 set keep_out_east [$core xMin]
-foreach blockage [$block getBlockages] {
-    set keep_out_east [expr {max($keep_out_east, [[$blockage getBBox] xMax])}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+        set keep_out_east [$box xMax]
+    }
 }
 set register_fence_east [expr {$keep_out_east + round($register_fence_reach * $dbu)}]
 fence_units register_block [list [$core xMin] $fence_south $register_fence_east $fence_north] {
@@ -102,7 +105,22 @@ fence_units register_block [list [$core xMin] $fence_south $register_fence_east 
 # Global placement
 # --------------------------------------------------------------
 
+# The port strips are blocked while the spine is placed, because the
+# placer otherwise spreads spine logic into them through the channel rows.
+# Only the SM port buffers go there.
+set strip_height [expr {round($port_strip * $dbu)}]
+set strip_blockages {}
+foreach strip [list [list [$core yMin] [expr {[$core yMin] + $strip_height}]] \
+                    [list [expr {[$core yMax] - $strip_height}] [$core yMax]]] {
+    lassign $strip south north
+    lappend strip_blockages [odb::dbBlockage_create $block [$core xMin] $south [$core xMax] $north]
+}
+
 global_placement -timing_driven -density $place_density
+
+foreach blockage $strip_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 
