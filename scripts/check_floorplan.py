@@ -4,6 +4,7 @@
 # ==============================================================
 
 import argparse
+import bisect
 import re
 import subprocess
 import sys
@@ -190,32 +191,37 @@ def check_layers(report, design, top_layer):
 
 
 def check_taps(report, design, tap_master):
-    rows = defaultdict(list)
-    row_extent = {}
-    for _, x, y, count, step in design.rows:
-        row_extent[round(y, 3)] = (x, x + count * step)
+    """Every placed cell within reach of a tap in its own row or the rows
+    above and below it. Empty rows need none."""
+    taps = defaultdict(list)
     for master, x, y, _ in design.components.values():
         if master == tap_master and y is not None:
-            rows[round(y, 3)].append(x)
-    heights = sorted(row_extent)
+            taps[round(y, 3)].append(x)
+    for row in taps.values():
+        row.sort()
+    heights = sorted({round(y, 3) for _, _, y, _, _ in design.rows})
     worst = 0.0
-    for index, y in enumerate(heights):
-        taps = list(rows[y])
-        for neighbour in (index - 1, index + 1):
+    far = None
+    for name, (master, x, y, _) in design.components.items():
+        if master == tap_master or is_physical(master) or master.startswith("wmc_") or y is None:
+            continue
+        y = round(y, 3)
+        if y not in heights:
+            continue
+        index = bisect.bisect_left(heights, y)
+        nearest = float("inf")
+        for neighbour in (index - 1, index, index + 1):
             if 0 <= neighbour < len(heights):
-                taps += rows[heights[neighbour]]
-        start, end = row_extent[y]
-        if not taps:
-            worst = float("inf")
-            break
-        taps.sort()
-        reach = max(taps[0] - start, end - taps[-1])
-        for left, right in zip(taps, taps[1:]):
-            reach = max(reach, (right - left) / 2)
-        worst = max(worst, reach)
-    count = sum(len(taps) for taps in rows.values())
+                row = taps.get(heights[neighbour], [])
+                place = bisect.bisect_left(row, x)
+                for tap in row[max(place - 1, 0):place + 1]:
+                    nearest = min(nearest, abs(tap - x))
+        if nearest > worst:
+            worst, far = nearest, name
+    count = sum(len(row) for row in taps.values())
     report.check(count > 0 and worst <= TAP_REACH, "taps",
-                 f"{count} taps, farthest cell {worst:.1f} um from one (limit {TAP_REACH:.0f})")
+                 f"{count} taps, farthest cell {worst:.1f} um from one (limit {TAP_REACH:.0f})"
+                 + (f" ({far})" if worst > TAP_REACH else ""))
 
 
 def check_scan_flops(report, design, scan_prefix):
@@ -299,7 +305,8 @@ def check_pins_on_edge(report, design, label, names, edge, share_start, share_en
 
 def check_wmc_tile(report, design, settings, sizes, lefs):
     check_placed(report, design)
-    check_utilization(report, design, sizes, 100 * float(settings["core_utilization"]), 2.0)
+    placed_target = 100 * float(settings["core_utilization"]) / float(settings["routed_growth"])
+    check_utilization(report, design, sizes, placed_target, 2.0)
 
     sm_pins = [name for name in design.pins if name.startswith(("sm_req_", "sm_rsp_"))]
     spine_pins = [name for name in design.pins if not name.startswith(("sm_req_", "sm_rsp_", "VDD", "VSS"))]

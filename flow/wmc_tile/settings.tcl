@@ -15,6 +15,10 @@ set design wmc_tile
 set core_utilization   0.52
 set placement_growth   1.14
 
+# Share of the routed area that the tree and hold repair add after
+# placement, so the placed tile is held to 52 / 1.08 = 48 %
+set routed_growth      1.08
+
 # Height over width, as the 104 by 89 um of the first estimate
 set core_aspect        1.17
 set core_margin        1.08
