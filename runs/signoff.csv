@@ -6,15 +6,15 @@ wmc_tile,bench_sort_width,8
 wmc_tile,bench_transpose_interval,16.5
 wmc_tile,bench_transpose_return_cycles,16
 wmc_tile,bench_warp_interval,4
-wmc_tile,cell_area_um2,9818.96
-wmc_tile,core_area_um2,17607.4
-wmc_tile,die_area_um2,18187.1
+wmc_tile,cell_area_um2,9897.52
+wmc_tile,core_area_um2,18911
+wmc_tile,die_area_um2,19511.6
 wmc_tile,excepted_endpoints,0
 wmc_tile,exceptions,2
-wmc_tile,hold_slack_ns,0.011292
+wmc_tile,hold_slack_ns,0.010879
 wmc_tile,period_ns,0.943
-wmc_tile,power_mw,16.1426
-wmc_tile,setup_slack_ns,0.008944
+wmc_tile,power_mw,16.373
+wmc_tile,setup_slack_ns,0.007399
 wmc_tile,synth_cells,49869
 wmc_tile,timed_endpoints,49082
-wmc_tile,wire_length_um,501325
+wmc_tile,wire_length_um,499764
