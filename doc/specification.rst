@@ -570,7 +570,15 @@ The top's budgets are 380 ps on the SM ports, 470 ps on the cache ports and
 port registers. The SM ports connect straight to tile pins, so the tile's SM
 budget is the top's 380 ps plus the top wire from the die edge to the tile pin.
 That wire is a few microns long, because the tile pins lie straight under the
-die pins, and 20 ps is allowed for it and the top's port buffer.
+die pins, and 20 ps is allowed for it and the top's port buffer. Each SM port
+has its buffer in a strip of rows between the core edge and its row of tiles
+(section 11), straight across from its die pin and its tile pin.
+
+For hold the tile takes its SM inputs as arriving 10 ps before the mean clock
+arrival, not at it. Timed flat across the hierarchy, these paths read about
+4 ps worse than through the tile's timing view, since the view cannot carry the
+derates on the top's part of the clock latency; the 10 ps that the tile
+repairs cover that difference.
 
 Every signal between a tile and the spine is registered at both ends. On its
 outputs the tile keeps 250 ps, from its clock to the output pin, and the spine
@@ -621,9 +629,44 @@ The first synthesis of the tile gave 50,152 cells, 12,313 of them flip-flops,
 and 6,846 um2 of cell area at SS before layout, about twice the estimate. The
 tile outline, and with it the die, grows to match, keeping the 52 %
 utilization, the 10 um channels, the 50 um spine and the ratio of about 3:2.
-The first full placement gives a tile of 124.7 x 145.8 um and a die of
-532.4 x 345.8 um (ratio 1.54) with 9.78 um channels. The outline is fixed at
-RTL freeze, which has not been declared.
+The first full placement gave a tile of 124.7 x 145.8 um and a die of
+532.4 x 345.8 um (ratio 1.54) with 9.78 um channels. Once routed, that tile
+sat at 56.0 % utilization, since the clock tree and hold repair add about 8 %
+to the placed area, and the top had no rows for the SM ports' buffers. The
+outline below is sized so that the routed tile lands at 52 %, and adds a strip
+of port-buffer rows outside each row of tiles. It is fixed at RTL freeze
+(section 11.1).
+
+==============================================  ====================
+Item                                            Frozen outline
+==============================================  ====================
+tile outline                                    129.276 x 150.930 um
+tile area                                       19,512 um2
+tile core (rows)                                18,911 um2
+tile utilization, routed                        52.6 %
+channels between tiles                          9.83 um
+spine height                                    50.22 um
+port-buffer strip, each row of tiles            3.24 um (12 rows)
+edge space, core to die edge                    2.052 um east and west, 2.16 um north and south
+die outline                                     550.638 x 362.880 um (ratio 1.52)
+die area                                        199,816 um2 (0.200 mm2)
+==============================================  ====================
+
+11.1 RTL freeze
+---------------
+
+RTL freeze is declared with the first full pass of both levels through
+routing, GDS and a whole sign-off run. That pass called for one RTL change.
+The sign-off RTL check of the tile found 340 registers whose next states
+differed from the RTL, all through ``u_sort.valid_q[3]``, which had no
+partner because the unpacked array was read with its entries reversed. The
+stage valid flags of ``wmc_sort`` are now a packed vector, and the
+synthesized netlist is unchanged. The other misses of the pass (the SM ports'
+buffers, the tile's routed utilization and the flat hold of the SM inputs)
+were met by the outline above and by the tile's SM-input hold budget
+(section 10.6). From freeze on, the outline in the table above is fixed, and
+an RTL change needs a reason from a report, a review finding or a failing
+test, named with the change.
 
 The spine is laid out along its data flow. The register block, the event
 counters and the core reset synchronizer are fenced beside the keep-out at the
