@@ -1000,6 +1000,92 @@ module wmc_tb;
   endtask
 
   // --------------------------------------------------------------
+  // Oldest load in every queue entry
+  // --------------------------------------------------------------
+
+  // Seven one-sector loads on port 1 leave one reply entry free. Eight
+  // stores on port 0 follow after a gap, and a four-sector load on port 0
+  // with a younger one-sector load on port 1 becomes eligible while those
+  // stores still head port 0. The four-sector load is then the oldest load
+  // without reply entries, and the younger load must not leave.
+  function automatic wmc_warp buffer_fill_warp();
+    wmc_warp   w;
+    bit [32:0] lines [7];
+    w = new_warp(1'b0, "seven one-sector loads");
+    foreach (lines[k]) lines[k] = random_line(1'b1);
+    for (int t = 0; t < WARP_THREADS; t++)
+      set_thread(w, t, lines[t % 7], 8*int'(lines[t % 7][2:1]) + random_range(0, 7));
+    return w;
+  endfunction
+
+  function automatic wmc_warp store_ahead_warp();
+    wmc_warp w;
+    w        = port_warp(8, 1'b0, 1'b1, "stores ahead of the oldest load");
+    w.gap[0] = 6;
+    return w;
+  endfunction
+
+  function automatic wmc_warp waiting_load_warp();
+    wmc_warp   w;
+    bit [32:0] line;
+    bit [32:0] younger;
+    w       = new_warp(1'b0, "four-sector load behind stores");
+    line    = random_line(1'b0);
+    younger = random_line(1'b1);
+    for (int j = 0; j < THREADS; j++) set_thread(w, j, line, 8*(j % 4) + random_range(0, 7));
+    for (int t = THREADS; t < WARP_THREADS; t++)
+      set_thread(w, t, younger, 8*int'(younger[2:1]) + random_range(0, 7));
+    return w;
+  endfunction
+
+  // A round allocates 17 lines on an idle tile, and they leave in
+  // allocation order. Released entries are taken again in that order, so
+  // the four-sector load moves on by one queue entry a round and sixteen
+  // rounds place it in every entry.
+  task automatic run_oldest_load_entries(int tile);
+    wmc_warp fill;
+    wmc_warp stores;
+    wmc_warp waiting;
+    int      held;
+
+    set_latency(11, 11, 1'b1);
+    set_credit_delay(0, 0);
+    set_cross(0);
+    u_scoreboard.age_check[tile] = 1'b1;
+    held = 0;
+    for (int round = 0; round < 16; round++) begin
+      fill    = buffer_fill_warp();
+      stores  = store_ahead_warp();
+      waiting = waiting_load_warp();
+      push(tile, fill);
+      push(tile, stores);
+      push(tile, waiting);
+      wait_quiet(1000, "oldest load in every entry");
+
+      // the four-sector load must have waited for reply entries
+      begin
+        longint older_last;
+        longint waiting_first;
+        older_last    = -1;
+        waiting_first = -1;
+        foreach (u_scoreboard.accepted_log[k]) begin
+          wmc_warp seen;
+          seen = u_scoreboard.accepted_log[k];
+          if (seen.stimulus == fill || seen.stimulus == stores)
+            for (int r = 0; r < seen.request_count; r++)
+              if (seen.request_cycle[r] > older_last) older_last = seen.request_cycle[r];
+          if (seen.stimulus == waiting) waiting_first = seen.request_cycle[0];
+        end
+        if (waiting_first > older_last + 4) held++;
+      end
+    end
+    u_scoreboard.age_check[tile] = 1'b0;
+    $display("note: the four-sector load of tile %0d waited for reply entries in %0d of 16 rounds", tile, held);
+    if (held != 16)
+      fail($sformatf("oldest load: the reply buffer was short in only %0d of 16 rounds", held));
+  endtask
+
+  // --------------------------------------------------------------
   // Queue entries in changing age order
   // --------------------------------------------------------------
 
@@ -1529,6 +1615,7 @@ module wmc_tb;
       end
     end
     run_reservation_rounds();
+    run_oldest_load_entries(6);
 
     // Two replies for one tile in one cycle: each warp has one line
     // on each port, requested and returned in the same cycles.
