@@ -26,6 +26,19 @@ from_ns = 1300
 to_ns   = 1860
 
 # --------------------------------------------------------------
+# Frozen outline
+# --------------------------------------------------------------
+
+# The die of RTL freeze, 550.638 x 362.880 um (Specification, section 11)
+[[goal]]
+figure = "die_width_um"
+max    = 550.7
+
+[[goal]]
+figure = "die_height_um"
+max    = 362.9
+
+# --------------------------------------------------------------
 # Supply sources
 # --------------------------------------------------------------
 
