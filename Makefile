@@ -71,13 +71,17 @@ clean:
 # Pictures for the documents
 # --------------------------------------------------------------
 
-# Drawn by OpenROAD, since the router draws none. Below 0.25 um a pixel
-# the spine's cells are no longer drawn.
-PICTURE_RESOLUTION ?= 0.25
+# Drawn by OpenROAD, since the router draws none. At 0.5 um a pixel the
+# routed top stays under 300 kB.
+PICTURE_RESOLUTION ?= 0.5
 
-doc/images/top_place.png: $(TOP_BUILD)/4_place.odb scripts/layout_picture.tcl
+doc/images/top_route.png: $(TOP_BUILD)/7_final.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/4_place.def PICTURE_LEFS="$(TOP_MACRO_LEFS)" \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/7_final.def PICTURE_LEFS="$(TOP_MACRO_LEFS)" \
 	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$@ openroad -exit -no_splash scripts/layout_picture.tcl
 
-pictures: doc/images/top_place.png
+# Flat IR maps of both rails, as scripts/flat_ir.py draws them after make signoff
+doc/images/flat_ir_%.png: build/own_checks/ir/%.flat_ir.png
+	cp $< $@
+
+pictures: doc/images/top_route.png doc/images/flat_ir_VDD.png doc/images/flat_ir_VSS.png
