@@ -43,6 +43,23 @@ if {$corner eq "SS"} {
     foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
+
+    # The bumps land on the M9 straps, so every M9 strap of a supply is a
+    # pin of the abstract, not only its ends at the die edge
+    set m9 [[ord::get_db_tech] findLayer M9]
+    foreach net {VDD VSS} {
+        set bterm [$block findBTerm $net]
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $m9} {
+                    continue
+                }
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $m9 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+                $bpin setPlacementStatus FIRM
+            }
+        }
+    }
     write_abstract_lef $::env(FLOW_OUTPUT).lef
 }
 
