@@ -1193,6 +1193,74 @@ module wmc_tb;
   endtask
 
   // --------------------------------------------------------------
+  // Beats spread over idle and held cycles
+  // --------------------------------------------------------------
+
+  // beats 1 to 3 waiting on ready
+  int held_beats [TILES] = '{default: 0};
+  bit count_held         = 1'b0;
+
+  always @(posedge clk)
+    if (count_held)
+      for (int i = 0; i < TILES; i++)
+        if (sm_req_valid[i] === 1'b1 && sm_req_ready[i] === 1'b0 && sm_req_beat[i] != 2'd0)
+          held_beats[i]++;
+
+  // Every thread is active, so a beat lost after a gap also leaves its
+  // threads undelivered and its warp open.
+  function automatic wmc_warp spread_beat_warp(string label);
+    wmc_warp w;
+    w       = spread_warp(random_range(1, 8), chance(25), "");
+    w.label = label;
+    return w;
+  endfunction
+
+  task automatic run_spread_beats();
+    int      lengths [2] = '{1, 5};
+    wmc_warp w;
+
+    // one gap before beat 1, 2 or 3
+    set_latency(2, 20, 1'b0);
+    set_credit_delay(0, 4);
+    for (int i = 0; i < TILES; i++) begin
+      for (int b = 1; b < BEATS; b++)
+        foreach (lengths[k]) begin
+          w        = spread_beat_warp($sformatf("%0d idle before beat %0d", lengths[k], b));
+          w.gap[b] = lengths[k];
+          push(i, w);
+        end
+      w = spread_beat_warp("idle before every beat");
+      for (int b = 1; b < BEATS; b++) w.gap[b] = random_range(1, 7);
+      push(i, w);
+    end
+    wait_quiet(3000, "idle cycles between beats");
+    check_registers();
+
+    // Without credits every warp slot fills and the beat buffer backs
+    // up to the port, so later beats are held by ready.
+    for (int i = 0; i < TILES; i++) held_beats[i] = 0;
+    count_held             = 1'b1;
+    u_cache_0.hold_credits = 1'b1;
+    u_cache_1.hold_credits = 1'b1;
+    for (int i = 0; i < TILES; i++)
+      for (int n = 0; n < 12; n++) begin
+        w = spread_beat_warp("beats held by ready");
+        for (int b = 1; b < BEATS; b++)
+          if (chance(40)) w.gap[b] = random_range(1, 6);
+        push(i, w);
+      end
+    cycles(200);
+    u_cache_0.hold_credits = 1'b0;
+    u_cache_1.hold_credits = 1'b0;
+    wait_quiet(4000, "beats held by ready");
+    count_held = 1'b0;
+    for (int i = 0; i < TILES; i++)
+      if (held_beats[i] == 0)
+        fail($sformatf("spread beats: ready never held beat 1, 2 or 3 of tile %0d", i));
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------
   // Run: power-virus workload
   // --------------------------------------------------------------
   task automatic run_workload();
@@ -1573,6 +1641,7 @@ module wmc_tb;
 
     wait_drain();
     run_near_lines();
+    run_spread_beats();
 
     // Reply reservation: a four-sector load on port 0 among one-sector
     // loads on port 1. The older ones fill the reply buffer, and the
