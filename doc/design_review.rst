@@ -101,8 +101,8 @@ so each led to the fix shown.
 |      | loads on the other port and waits  |          |      | reserve, no load issues.               |                            |
 |      | for ever.                          |          |      |                                        |                            |
 +------+------------------------------------+----------+------+----------------------------------------+----------------------------+
-| S4   | The core's M8 and M9 straps cross  | high     | yes  | Straps cut out of the keep-out square, | top grid and IR, r08;      |
-|      | the sensor bump's landing and via  |          |      | the opening shown in the abstract, and | top abstract open          |
+| S4   | The core's M8 and M9 straps cross  | high     | yes  | Straps cut out of the keep-out square, | top grid and IR, r08, r13; |
+|      | the sensor bump's landing and via  |          |      | the opening shown in the abstract, and | check_abstract on r13      |
 |      | stack and short to its supply.     |          |      | IR analysed with the straps cut.       |                            |
 +------+------------------------------------+----------+------+----------------------------------------+----------------------------+
 | S5   | A store's credit returned after    | high     | yes  | The contract is extended. Every        | drain                      |
