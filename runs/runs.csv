@@ -23,3 +23,8 @@ r08c,wmc_top,detailed route,9fd70ce,8,30457,149700,83,11.3,0,1.6,0,0,22.1,8052 h
 r08d,wmc_top,sign-off,9fd70ce,8,30457,149700,83,9.3,0,2.7,0,0,22.1,whole run FAIL on port buffers of the SM ports, levels, record and a stale pending row; DRC and LVS pass
 r09,wmc_tile,sign-off,f6c04db,8,49869,9819,56.0,8.9,0,11.3,0,0,5.1,whole run with --record: SIGNOFF PASS; IR at the power-virus window VDD 0.28 % VSS 0.21 %; 16.1 mW
 r10,both,make from a clean clone,1477001,8,,,,,,,,,,plain make rebuilt both levels to GDS with the tile views in 3 min 33 s; the top's bump feed points equal the committed ones
+r11a,wmc_tile,sign-off,cb1f182,8,49869,9898,52.6,7.4,0,10.9,0,0,5.1,grown outline and -10 ps SM-input hold budget; whole run FAIL on the RTL check only (340 registers through the unpaired u_sort.valid_q[3])
+r11b,wmc_tile,sign-off,98e5803,8,49869,9898,52.6,7.4,0,10.9,0,0,5.1,packed valid_q; whole run with --record: SIGNOFF PASS; IR VDD 0.23 % VSS 0.20 % at 16.4 mW
+r11c,wmc_top,sign-off,ae9746d,8,,,,,,,,,,port strips; the placement check stopped on a range error (647 >= 197) on rows with gaps in y
+r11d,wmc_top,global route,6a5f1f3,8,,,,,,,,,,scratch: channel rows let 12000 spine cells into the port strips; overflow on the north edge (usage 65 of 36); not kept
+r11e,wmc_top,sign-off,6a5f1f3,8,30457,,81.9,17.3,0,8.0,0,0,18.7,whole run FAIL only on three pending rows that covered nothing; port buffers pass; IR VDD 0.86 % VSS 1.05 % at the power-virus window
