@@ -27,4 +27,4 @@ r11a,wmc_tile,sign-off,cb1f182,8,49869,9898,52.6,7.4,0,10.9,0,0,5.1,grown outlin
 r11b,wmc_tile,sign-off,98e5803,8,49869,9898,52.6,7.4,0,10.9,0,0,5.1,packed valid_q; whole run with --record: SIGNOFF PASS; IR VDD 0.23 % VSS 0.20 % at 16.4 mW
 r11c,wmc_top,sign-off,ae9746d,8,,,,,,,,,,port strips; the placement check stopped on a range error (647 >= 197) on rows with gaps in y
 r11d,wmc_top,global route,6a5f1f3,8,,,,,,,,,,scratch: channel rows let 12000 spine cells into the port strips; overflow on the north edge (usage 65 of 36); not kept
-r11e,wmc_top,sign-off,6a5f1f3,8,30457,,81.9,17.3,0,8.0,0,0,18.7,whole run FAIL only on three pending rows that covered nothing; port buffers pass; IR VDD 0.86 % VSS 1.05 % at the power-virus window
+r11e,wmc_top,sign-off,6a5f1f3,8,,,81.9,17.3,0,8.0,0,0,18.7,whole run FAIL only on three pending rows that covered nothing; port buffers pass; IR VDD 0.86 % VSS 1.05 % at the power-virus window
