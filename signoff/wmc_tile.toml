@@ -11,6 +11,19 @@ def   = "build/wmc_tile/7_final.def"
 gds   = "build/wmc_tile/wmc_tile.gds"
 
 # --------------------------------------------------------------
+# Frozen outline
+# --------------------------------------------------------------
+
+# The tile of RTL freeze, 129.276 x 150.930 um (Specification, section 11)
+[[goal]]
+figure = "die_width_um"
+max    = 129.3
+
+[[goal]]
+figure = "die_height_um"
+max    = 151.0
+
+# --------------------------------------------------------------
 # Power-virus window
 # --------------------------------------------------------------
 
