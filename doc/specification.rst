@@ -805,7 +805,9 @@ Run                 Content and checks
 ``hazards``         Beats hitting lines allocated one and several cycles earlier while S5 stalls,
                     the table cleared while a beat waits, a four-sector load against a stream of
                     one-sector loads on the other port, store then load and load then store on one
-                    line, one line from two SMs, two replies for one tile in a cycle, and the
+                    line, one line from two SMs, two replies for one tile in a cycle, the oldest
+                    load in every issue-queue entry and in an entry pair across the ports with one
+                    reply entry free, beats spread over idle cycles and held by ready, and the
                     counterexamples of the protocol models.
 ``registers``       Reset values, every register read and written, RW1C, read-only and unmapped
                     addresses, counters, back-to-back accesses and accesses during the drain window.

@@ -1086,6 +1086,77 @@ module wmc_tb;
   endtask
 
   // --------------------------------------------------------------
+  // Two waiting loads in fixed queue entries
+  // --------------------------------------------------------------
+
+  // On a tile fresh from reset the free list holds entries 0 to 15 in
+  // order. Nine stores take entries 0 to 8 and leave in that order, so
+  // eight one-sector loads then take 9 to 15 and 0 and fill the reply
+  // buffer. The next one-sector load, on port 0, takes entry 1. Eight
+  // stores on port 1 take 2 to 9 and leave, and a last one-sector load
+  // on port 1 takes entry 10. Both loads wait for the first freed reply
+  // entry, which must go to the older one on port 0.
+  function automatic wmc_warp one_line_warp(bit port, bit write, string label);
+    wmc_warp   w;
+    bit [32:0] line;
+    w    = new_warp(write, label);
+    line = random_line(port);
+    for (int t = 0; t < WARP_THREADS; t++)
+      set_thread(w, t, line, 8*int'(line[2:1]) + random_range(0, 7));
+    return w;
+  endfunction
+
+  function automatic wmc_warp one_sector_lines(int count, bit write, string label);
+    wmc_warp   w;
+    bit [32:0] lines [$];
+    w = new_warp(write, label);
+    for (int k = 0; k < count; k++) lines.push_back(random_line(1'b1));
+    for (int t = 0; t < WARP_THREADS; t++)
+      set_thread(w, t, lines[t % count], 8*int'(lines[t % count][2:1]) + random_range(0, 7));
+    return w;
+  endfunction
+
+  task automatic run_waiting_pair(int tile);
+    wmc_warp older;
+    wmc_warp younger;
+    longint  fill_last;
+
+    set_latency(60, 60, 1'b1);
+    set_credit_delay(0, 0);
+    set_cross(0);
+    u_scoreboard.age_check[tile] = 1'b1;
+    push(tile, one_sector_lines(9, 1'b1, "stores moving the free list"));
+    push(tile, one_sector_lines(8, 1'b0, "eight one-sector loads"));
+    older        = one_line_warp(1'b0, 1'b0, "older load in entry 1");
+    // held back until every load ahead has left, so that it cannot go
+    // out together with the last of them
+    older.gap[0] = 20;
+    push(tile, older);
+    push(tile, one_sector_lines(8, 1'b1, "stores between the loads"));
+    younger = one_line_warp(1'b1, 1'b0, "younger load in entry 10");
+    push(tile, younger);
+    wait_quiet(1000, "waiting pair");
+    u_scoreboard.age_check[tile] = 1'b0;
+
+    // both loads must have waited together for a reply entry
+    fill_last = -1;
+    foreach (u_scoreboard.accepted_log[k]) begin
+      wmc_warp seen;
+      seen = u_scoreboard.accepted_log[k];
+      if (seen.tile != tile) continue;
+      if (seen.label == "eight one-sector loads")
+        for (int r = 0; r < seen.request_count; r++)
+          if (seen.request_cycle[r] > fill_last) fill_last = seen.request_cycle[r];
+      if (seen.stimulus == older) older = seen;
+      if (seen.stimulus == younger) younger = seen;
+    end
+    $display("note: the loads in entries 1 and 10 left %0d and %0d cycles after the younger closed",
+             older.request_cycle[0] - younger.accept_cycle, younger.request_cycle[0] - younger.accept_cycle);
+    if (older.request_cycle[0] <= younger.accept_cycle + 4 || older.request_cycle[0] <= fill_last + 4)
+      fail("waiting pair: the load in entry 1 did not wait for a reply entry");
+  endtask
+
+  // --------------------------------------------------------------
   // Queue entries in changing age order
   // --------------------------------------------------------------
 
@@ -1640,6 +1711,7 @@ module wmc_tb;
     wmc_warp   w;
 
     wait_drain();
+    run_waiting_pair(5);
     run_near_lines();
     run_spread_beats();
 
