@@ -28,3 +28,5 @@ r11b,wmc_tile,sign-off,98e5803,8,49869,9898,52.6,7.4,0,10.9,0,0,5.1,packed valid
 r11c,wmc_top,sign-off,ae9746d,8,,,,,,,,,,port strips; the placement check stopped on a range error (647 >= 197) on rows with gaps in y
 r11d,wmc_top,global route,6a5f1f3,8,,,,,,,,,,scratch: channel rows let 12000 spine cells into the port strips; overflow on the north edge (usage 65 of 36); not kept
 r11e,wmc_top,sign-off,6a5f1f3,8,,,81.9,17.3,0,8.0,0,0,18.7,whole run FAIL only on three pending rows that covered nothing; port buffers pass; IR VDD 0.86 % VSS 1.05 % at the power-virus window
+r12,wmc_tile,sign-off,7647e67,8,49869,9898,52.6,7.4,0,10.9,0,0,5.1,whole run with --record after the new hazards cases: SIGNOFF PASS; mutants 96.7 %; IR VDD 0.23 % VSS 0.20 % at 16.4 mW
+r13,wmc_top,sign-off,7647e67,8,,,81.9,17.3,0,8.0,0,0,18.7,whole run with --record: SIGNOFF PASS; port buffers, levels and goals pass; IR VDD 0.86 % VSS 1.05 % at 153.7 mW; flat setup +22.4 hold +8.1 ps; flat IR 1.36/1.37 % at 1.25 times
