@@ -28,3 +28,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+
+# Frozen at RTL freeze: 129.276 x 150.930 um, 52 % utilization after routing
+[[goal]]
+figure = "die_area_um2"
+min    = 19400.0
+max    = 19520.0

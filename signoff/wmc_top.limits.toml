@@ -81,3 +81,13 @@ max    = 32.0
 [[goal]]
 figure = "bench_first_line_latency"
 max    = 16.0
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+
+# Frozen at RTL freeze: 550.638 x 362.880 um, two rows of four tiles
+[[goal]]
+figure = "die_area_um2"
+min    = 199000.0
+max    = 199900.0
