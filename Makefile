@@ -55,13 +55,17 @@ probes:
 	tests/cases/probes.sh
 
 # Every check runs even when one before it fails, and any failure fails
-# the target
+# the target. Each whole run writes its figures to runs/signoff.csv, and
+# the probes end it, so that one command gives every verdict.
+SIGNOFF_FLAGS ?= --record -j $(THREADS)
+
 signoff: layout
 	status=0; \
-	signoff run signoff/$(TILE).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	python3 scripts/flat_ir.py || status=1; \
+	$(MAKE) probes || status=1; \
 	exit $$status
 
 clean:
