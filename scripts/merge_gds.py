@@ -76,7 +76,10 @@ def main():
         if index is None or top.begin_shapes_rec(index).at_end():
             sys.exit(f"merge_gds: no {via} shapes in {arguments.top}, the DEF's vias were lost")
 
-    layout.write(arguments.out)
+    # No dates in the stream, so that a rebuild gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"merge_gds: {arguments.out}, {len(used)} cells")
 
 

@@ -110,7 +110,10 @@ def main():
         if instance.cell.name in block_names and instance.bbox().p1 not in sites.values():
             sys.exit(f"merge_top_gds: a {instance.cell.name} instance is off its DEF site")
 
-    layout.write(arguments.out)
+    # No dates in the stream, so that a rebuild gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"merge_top_gds: {arguments.out}, {len(names)} cells, {len(sites)} blocks")
 
 
