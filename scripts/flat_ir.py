@@ -64,12 +64,12 @@ def read_drops(path, rail, volts):
     return numpy.array(instances), numpy.array(xs), numpy.array(ys), numpy.array(drops)
 
 
-def raster(xs, ys, drops, width, height):
+def raster(xs, ys, drops, width, height, pixel=PIXEL_UM):
     """Worst drop in each pixel, with empty pixels taken from the nearest filled one."""
-    columns = int(numpy.ceil(width / PIXEL_UM))
-    rows = int(numpy.ceil(height / PIXEL_UM))
-    column = numpy.clip((xs / PIXEL_UM).astype(int), 0, columns - 1)
-    row = numpy.clip((ys / PIXEL_UM).astype(int), 0, rows - 1)
+    columns = int(numpy.ceil(width / pixel))
+    rows = int(numpy.ceil(height / pixel))
+    column = numpy.clip((xs / pixel).astype(int), 0, columns - 1)
+    row = numpy.clip((ys / pixel).astype(int), 0, rows - 1)
     flat = numpy.full(rows * columns, -numpy.inf)
     numpy.maximum.at(flat, row * columns + column, drops)
     grid = flat.reshape(rows, columns)
@@ -118,6 +118,41 @@ def flat_map(top_map, tile_map, placements, tile_drops):
 
 
 # --------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------
+
+def read_layout(top_def, tile_lef):
+    """Die box, tile placements relative to the die corner and tile size, in microns."""
+    _, masters = read_lefs([tile_lef])
+    design = read_def(top_def)
+    dbu = design["dbu"]
+    die = [value / dbu for value in design["die"]]
+    placements = {}
+    for name in TILES:
+        tile = design["components"].get(name)
+        if tile is None:
+            raise ValueError(f"{top_def} has no {name}")
+        placements[name] = (tile["at"][0] / dbu - die[0], tile["at"][1] / dbu - die[1], tile["orient"])
+    tile_size = masters[design["components"]["u_tile_0"]["master"]]["size"]
+    return die, placements, tile_size
+
+
+def flat_drop(top_ir, tile_ir, rail, volts, die, placements, tile_size):
+    """Flat map at the scaled load, the top map, the tile map and each tile's supply node drop."""
+    instances, xs, ys, drops = read_drops(Path(top_ir) / f"{rail}.voltage.csv", rail, volts)
+    top_map = raster(xs - die[0], ys - die[1], drops, die[2] - die[0], die[3] - die[1])
+    tile_drops = {}
+    for name in TILES:
+        if not (instances == name).any():
+            raise ValueError(f"the top analysis has no {rail} node of {name}")
+        tile_drops[name] = drops[instances == name].max()
+    _, xs, ys, drops = read_drops(Path(tile_ir) / f"{rail}.voltage.csv", rail, volts)
+    tile_map = raster(xs, ys, drops, *tile_size)
+    flat = LOAD_SCALE * flat_map(top_map, tile_map, placements, tile_drops)
+    return flat, top_map, tile_map, tile_drops
+
+
+# --------------------------------------------------------------
 # Picture
 # --------------------------------------------------------------
 
@@ -154,17 +189,7 @@ def main():
     os.chdir(ROOT)
 
     try:
-        _, masters = read_lefs([arguments.tile_lef])
-        design = read_def(arguments.top_def)
-        dbu = design["dbu"]
-        die = [value / dbu for value in design["die"]]
-        placements = {}
-        for name in TILES:
-            tile = design["components"].get(name)
-            if tile is None:
-                raise ValueError(f"{arguments.top_def} has no {name}")
-            placements[name] = (tile["at"][0] / dbu - die[0], tile["at"][1] / dbu - die[1], tile["orient"])
-        tile_width, tile_height = masters[design["components"]["u_tile_0"]["master"]]["size"]
+        die, placements, tile_size = read_layout(arguments.top_def, arguments.tile_lef)
         volts = supply_volts(arguments.top_ir)
         tile_volts = supply_volts(arguments.tile_ir)
         if abs(volts - tile_volts) > 1e-6:
@@ -180,16 +205,8 @@ def main():
     misses = []
     for rail in RAILS:
         try:
-            instances, xs, ys, drops = read_drops(Path(arguments.top_ir) / f"{rail}.voltage.csv", rail, volts)
-            top_map = raster(xs - die[0], ys - die[1], drops, die[2] - die[0], die[3] - die[1])
-            tile_drops = {}
-            for name in TILES:
-                if not (instances == name).any():
-                    raise ValueError(f"the top analysis has no {rail} node of {name}")
-                tile_drops[name] = drops[instances == name].max()
-            _, xs, ys, drops = read_drops(Path(arguments.tile_ir) / f"{rail}.voltage.csv", rail, volts)
-            tile_map = raster(xs, ys, drops, tile_width, tile_height)
-            flat = LOAD_SCALE * flat_map(top_map, tile_map, placements, tile_drops)
+            flat, top_map, tile_map, tile_drops = flat_drop(arguments.top_ir, arguments.tile_ir, rail, volts,
+                                                            die, placements, tile_size)
         except (OSError, ValueError, KeyError) as error:
             print(f"{rail:<5} not analysed: {error}")
             misses.append(rail)
