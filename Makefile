@@ -88,4 +88,41 @@ doc/images/top_route.png: $(TOP_BUILD)/7_final.odb scripts/layout_picture.tcl
 doc/images/flat_ir_%.png: build/own_checks/ir/%.flat_ir.png
 	cp $< $@
 
-pictures: doc/images/top_route.png doc/images/flat_ir_VDD.png doc/images/flat_ir_VSS.png
+# Static IR maps of both rails, for the tile and flat across the block. Each
+# state names its own result folders, so the same rules draw the maps before
+# and after the IR fixes. The maps depend on the sign-off results alone, so
+# that drawing them never starts the layout flow.
+IR_STATES ?= after
+
+IR_TILE_IR_after  ?= build/signoff/$(TILE)/ir
+IR_TILE_DEF_after ?= $(TILE_BUILD)/7_final.def
+IR_TILE_LEF_after ?= $(TILE_BUILD)/$(TILE).lef
+IR_TOP_IR_after   ?= build/signoff/$(TOP)/ir
+IR_TOP_DEF_after  ?= $(TOP_BUILD)/7_final.def
+IR_SOURCES_after  ?= signoff/$(TOP).sources.toml
+IR_TILE_RUN_after ?= run r12
+IR_FLAT_RUN_after ?= runs r12 and r13
+
+# Top of each colour scale in mV. Left empty, every map takes its own from
+# its worst point, so set these to compare the states at one scale.
+IR_TILE_SCALE_MV ?=
+IR_FLAT_SCALE_MV ?=
+
+define ir_map_rules
+doc/images/ir_tile_$(1)_%.png: $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
+	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_TILE_SCALE_MV),--full-scale-mv $$(IR_TILE_SCALE_MV)) \
+	    --title "$(TILE) $$* static IR drop $(1) the fixes ($$(IR_TILE_RUN_$(1)))" \
+	    tile --ir $$(IR_TILE_IR_$(1)) --def $$(IR_TILE_DEF_$(1)) --limits signoff/$(TILE).limits.toml
+
+doc/images/ir_flat_$(1)_%.png: $$(IR_TOP_IR_$(1))/%.voltage.csv $$(IR_TILE_IR_$(1))/%.voltage.csv \
+	    scripts/ir_map.py scripts/flat_ir.py
+	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_FLAT_SCALE_MV),--full-scale-mv $$(IR_FLAT_SCALE_MV)) \
+	    --title "$(TOP) flat $$* static IR drop $(1) the fixes ($$(IR_FLAT_RUN_$(1)))" \
+	    flat --top-ir $$(IR_TOP_IR_$(1)) --tile-ir $$(IR_TILE_IR_$(1)) --top-def $$(IR_TOP_DEF_$(1)) \
+	    --tile-lef $$(IR_TILE_LEF_$(1)) --sources $$(IR_SOURCES_$(1))
+endef
+$(foreach state,$(IR_STATES),$(eval $(call ir_map_rules,$(state))))
+
+IR_MAPS := $(foreach state,$(IR_STATES),$(foreach level,tile flat,$(foreach rail,VDD VSS,doc/images/ir_$(level)_$(state)_$(rail).png)))
+
+pictures: doc/images/top_route.png doc/images/flat_ir_VDD.png doc/images/flat_ir_VSS.png $(IR_MAPS)
