@@ -91,7 +91,8 @@ doc/images/flat_ir_%.png: build/own_checks/ir/%.flat_ir.png
 # Static IR maps of both rails, for the tile and flat across the block. Each
 # state names its own result folders, so the same rules draw the maps before
 # and after the IR fixes. The maps depend on the sign-off results alone, so
-# that drawing them never starts the layout flow.
+# that drawing them never starts the layout flow. Static pattern rules make a
+# missing result an error, where an implicit rule would keep the old map.
 IR_STATES ?= after
 
 IR_TILE_IR_after  ?= build/signoff/$(TILE)/ir
@@ -109,13 +110,14 @@ IR_TILE_SCALE_MV ?=
 IR_FLAT_SCALE_MV ?=
 
 define ir_map_rules
-doc/images/ir_tile_$(1)_%.png: $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
+doc/images/ir_tile_$(1)_VDD.png doc/images/ir_tile_$(1)_VSS.png: doc/images/ir_tile_$(1)_%.png: \
+	    $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
 	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_TILE_SCALE_MV),--full-scale-mv $$(IR_TILE_SCALE_MV)) \
 	    --title "$(TILE) $$* static IR drop $(1) the fixes ($$(IR_TILE_RUN_$(1)))" \
 	    tile --ir $$(IR_TILE_IR_$(1)) --def $$(IR_TILE_DEF_$(1)) --limits signoff/$(TILE).limits.toml
 
-doc/images/ir_flat_$(1)_%.png: $$(IR_TOP_IR_$(1))/%.voltage.csv $$(IR_TILE_IR_$(1))/%.voltage.csv \
-	    scripts/ir_map.py scripts/flat_ir.py
+doc/images/ir_flat_$(1)_VDD.png doc/images/ir_flat_$(1)_VSS.png: doc/images/ir_flat_$(1)_%.png: \
+	    $$(IR_TOP_IR_$(1))/%.voltage.csv $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
 	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_FLAT_SCALE_MV),--full-scale-mv $$(IR_FLAT_SCALE_MV)) \
 	    --title "$(TOP) flat $$* static IR drop $(1) the fixes ($$(IR_FLAT_RUN_$(1)))" \
 	    flat --top-ir $$(IR_TOP_IR_$(1)) --tile-ir $$(IR_TILE_IR_$(1)) --top-def $$(IR_TOP_DEF_$(1)) \
