@@ -1003,21 +1003,30 @@ module wmc_tb;
   // Oldest load in every queue entry
   // --------------------------------------------------------------
 
+  // fixed in-order latency, ages checked on one tile
+  task automatic start_age_check(int tile, int latency);
+    set_latency(latency, latency, 1'b1);
+    set_credit_delay(0, 0);
+    set_cross(0);
+    u_scoreboard.age_check[tile] = 1'b1;
+  endtask
+
+  // one-sector loads or stores on port 1
+  function automatic wmc_warp one_sector_lines(int count, bit write, string label);
+    wmc_warp   w;
+    bit [32:0] lines [$];
+    w = new_warp(write, label);
+    for (int k = 0; k < count; k++) lines.push_back(random_line(1'b1));
+    for (int t = 0; t < WARP_THREADS; t++)
+      set_thread(w, t, lines[t % count], 8*int'(lines[t % count][2:1]) + random_range(0, 7));
+    return w;
+  endfunction
+
   // Seven one-sector loads on port 1 leave one reply entry free. Eight
   // stores on port 0 follow after a gap, and a four-sector load on port 0
   // with a younger one-sector load on port 1 becomes eligible while those
   // stores still head port 0. The four-sector load is then the oldest load
   // without reply entries, and the younger load must not leave.
-  function automatic wmc_warp buffer_fill_warp();
-    wmc_warp   w;
-    bit [32:0] lines [7];
-    w = new_warp(1'b0, "seven one-sector loads");
-    foreach (lines[k]) lines[k] = random_line(1'b1);
-    for (int t = 0; t < WARP_THREADS; t++)
-      set_thread(w, t, lines[t % 7], 8*int'(lines[t % 7][2:1]) + random_range(0, 7));
-    return w;
-  endfunction
-
   function automatic wmc_warp store_ahead_warp();
     wmc_warp w;
     w        = port_warp(8, 1'b0, 1'b1, "stores ahead of the oldest load");
@@ -1048,13 +1057,10 @@ module wmc_tb;
     wmc_warp waiting;
     int      held;
 
-    set_latency(11, 11, 1'b1);
-    set_credit_delay(0, 0);
-    set_cross(0);
-    u_scoreboard.age_check[tile] = 1'b1;
+    start_age_check(tile, 11);
     held = 0;
     for (int round = 0; round < 16; round++) begin
-      fill    = buffer_fill_warp();
+      fill    = one_sector_lines(7, 1'b0, "seven one-sector loads");
       stores  = store_ahead_warp();
       waiting = waiting_load_warp();
       push(tile, fill);
@@ -1106,25 +1112,12 @@ module wmc_tb;
     return w;
   endfunction
 
-  function automatic wmc_warp one_sector_lines(int count, bit write, string label);
-    wmc_warp   w;
-    bit [32:0] lines [$];
-    w = new_warp(write, label);
-    for (int k = 0; k < count; k++) lines.push_back(random_line(1'b1));
-    for (int t = 0; t < WARP_THREADS; t++)
-      set_thread(w, t, lines[t % count], 8*int'(lines[t % count][2:1]) + random_range(0, 7));
-    return w;
-  endfunction
-
   task automatic run_waiting_pair(int tile);
     wmc_warp older;
     wmc_warp younger;
     longint  fill_last;
 
-    set_latency(60, 60, 1'b1);
-    set_credit_delay(0, 0);
-    set_cross(0);
-    u_scoreboard.age_check[tile] = 1'b1;
+    start_age_check(tile, 60);
     push(tile, one_sector_lines(9, 1'b1, "stores moving the free list"));
     push(tile, one_sector_lines(8, 1'b0, "eight one-sector loads"));
     older        = one_line_warp(1'b0, 1'b0, "older load in entry 1");
