@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ==============================================================
+# activity.sh  Power-virus SAIF of the routed netlists
+# ==============================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${ACTIVITY_OUT:-build/activity}
+threads=${THREADS:-4}
+top_netlist=${ACTIVITY_TOP_NETLIST:-build/wmc_top/7_final.v}
+tile_netlist=${ACTIVITY_TILE_NETLIST:-build/wmc_tile/7_final.v}
+mkdir -p "$out"
+
+fail() {
+  echo "ACTIVITY FAIL: $*"
+  exit 1
+}
+
+# --------------------------------------------------------------
+# Window of the sign-off power check
+# --------------------------------------------------------------
+
+read -r from_ns to_ns < <(python3 -c '
+import tomllib
+power = tomllib.load(open("signoff/wmc_top.toml", "rb"))["power"]
+print(power["from_ns"], power["to_ns"])') || fail "no [power] window in signoff/wmc_top.toml"
+run_plusargs="+verilator+seed+1 +test=workload +period_ns=0.943"
+
+# --------------------------------------------------------------
+# Cell models and build
+# --------------------------------------------------------------
+
+for netlist in "$top_netlist" "$tile_netlist"; do
+  [ -s "$netlist" ] || fail "missing $netlist"
+done
+libs=$(echo 'source flow/common/platform.tcl; puts [platform_libs TT]' | tclsh)
+python3 scripts/cell_models.py --out "$out/cells.sv" $(printf -- '--lib %s ' $libs) \
+  "$top_netlist" "$tile_netlist" || fail "cell models"
+
+mapfile -t bench < <(grep -v -e '^//' -e '^$' tb/bench.f)
+poppy verilate --cc --exe --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 \
+  --top-module wmc_tb -Mdir "$out/obj" -o wmc_activity \
+  "$out/cells.sv" "$tile_netlist" "$top_netlist" "${bench[@]}" tb/wmc_activity.cpp \
+  > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "build"; }
+make -s -C "$out/obj" -f Vwmc_tb.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/build.log" 2>&1 \
+  || { tail -20 "$out/build.log"; fail "compile"; }
+
+# --------------------------------------------------------------
+# Workload run
+# --------------------------------------------------------------
+
+# Run twice: over the window, and opened and closed at its first event,
+# which gives each net's value at the opening
+run() {
+  local name=$1 to=$2
+  "$out/obj/wmc_activity" $run_plusargs +window_from_ns="$from_ns" +window_to_ns="$to" \
+    +saif="$out/$name.saif" > "$out/$name.log" 2>&1
+  local status=$?
+  [ "$status" -eq 0 ] || fail "run exited $status (see $out/$name.log)"
+  [ "$(grep -v -e '^- ' -e '^FIGURE ' -e '^ACTIVITY ' "$out/$name.log" | tail -n 1)" = "BENCH PASS" ] \
+    || fail "the workload run did not pass (see $out/$name.log)"
+}
+run window "$to_ns"
+run opening "$from_ns"
+opened=$(awk '/^ACTIVITY opened/ {print $3}' "$out/window.log")
+[ -n "$opened" ] || fail "no opening time in $out/window.log"
+[ "$opened" = "$(awk '/^ACTIVITY opened/ {print $3}' "$out/opening.log")" ] || fail "the two runs opened at different times"
+
+python3 scripts/saif_window.py "$out/window.saif" "$out/opening.saif" "$opened" "$out/wmc_top.saif" \
+  "Power-virus activity of wmc_top, scope wmc_tb/dut, routed netlists of both levels" \
+  "Bench run: workload test, $run_plusargs, simulator build of tools/activity.sh" \
+  "Window: $from_ns to $to_ns ns of the run, the sign-off power window" \
+  || fail "window"
+grep -E '^FIGURE|^BENCH' "$out/window.log"
+echo "ACTIVITY PASS: $out/wmc_top.saif"
