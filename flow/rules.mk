@@ -337,21 +337,51 @@ $(TOP)-views: $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/$(TOP)_ss.lib $(TOP_BUILD)/$(
 # Hand-off
 # --------------------------------------------------------------
 
-# GDS, abstract, a timing view for each corner, netlist, SPEF and the SDC
-# of each mode, for each level, in one folder
-HANDOFF := build/handoff
+# GDS, abstract, a timing view and SPEF for each corner, netlist, the SDC
+# of each mode and the power-virus SAIF, for each level in one folder, and
+# the timing reports of both levels and of the flat block
+HANDOFF         := build/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+ACTIVITY_BUILD  := build/activity
 
+# ASAP7 has one extraction rule set, so every corner's SPEF holds the same
+# extracted RC, and the corners differ in their Liberty alone. The tile's
+# are those its views were written from, the top's its final extraction.
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/$(1).gds $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF)/$(1)/
+	cp $(2)/$(1).gds $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	cp $(2)/7_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/7_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(subst CORNER,$(corner),$(3)) $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) $(HANDOFF)/$(1)/
+	cp $(ACTIVITY_BUILD)/wmc_top.saif $(HANDOFF)/$(1)/$(1).saif
+	head -3 $(ACTIVITY_BUILD)/wmc_top.saif | sed 's|^// ||' > $(HANDOFF)/$(1)/$(1).saif.txt
+	echo "Scope of $(1) in the SAIF: $(4)" >> $(HANDOFF)/$(1)/$(1).saif.txt
 endef
 
-handoff: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views
-	$(call handoff_level,$(TILE),$(TILE_BUILD))
-	$(call handoff_level,$(TOP),$(TOP_BUILD))
+$(ACTIVITY_BUILD)/wmc_top.saif: $(TILE_BUILD)/7_final.v $(TOP_BUILD)/7_final.v tb/wmc_activity.cpp \
+        scripts/cell_models.py scripts/saif_window.py signoff/wmc_top.toml $(ACTIVITY_COMMAND) $(wildcard tb/*.sv)
+	THREADS=$(THREADS) ACTIVITY_OUT=$(ACTIVITY_BUILD) $(ACTIVITY_COMMAND)
+
+# Setup at SS and hold at FF in every mode, each a session of its own
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode).SS $(mode).FF)
+
+handoff: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(ACTIVITY_BUILD)/wmc_top.saif
+	rm -rf $(HANDOFF)
+	$(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_BUILD)/$(TILE)_CORNER.spef,wmc_tb/dut/u_tile_0 to wmc_tb/dut/u_tile_7)
+	$(call handoff_level,$(TOP),$(TOP_BUILD),$(TOP_BUILD)/7_final.spef,wmc_tb/dut)
+	@mkdir -p $(HANDOFF)/timing
+	status=0; \
+	for level in $(TILE) $(TOP); do \
+	    for session in $(HANDOFF_SESSIONS); do \
+	        HANDOFF_LEVEL=$$level HANDOFF_MODE=$${session%.*} HANDOFF_CORNER=$${session#*.} HANDOFF_FOLDER=$(HANDOFF) \
+	            $(LAYOUT_COMMAND) scripts/handoff_timing.tcl > $(HANDOFF)/timing/$$level.$$session.log 2>&1 || status=1; \
+	        tail -1 $(HANDOFF)/timing/$$level.$$session.log; \
+	    done; \
+	done; \
+	FLAT_TIMING_OUT=$(HANDOFF)/timing/flat_logs FLAT_REPORTS=$(HANDOFF)/timing THREADS=$(THREADS) \
+	    tools/flat_timing.sh || status=1; \
+	exit $$status
 
 $(TOP)-check: $(TOP_BUILD)/4_place.odb
 	python3 scripts/check_floorplan.py $(TOP) $(TOP_BUILD)/4_place.def --lef $(TOP_MACRO_LEFS)
