@@ -12,6 +12,7 @@ OUT=${FLAT_TIMING_OUT:-build/own_checks/timing}
 THREADS=${THREADS:-4}
 mkdir -p "$OUT"
 
+# FLAT_REPORTS names a folder for the full reports of every session.
 # One corner a session: setup at SS and hold at FF, in both modes, or the
 # sessions that FLAT_SESSIONS lists, separated by commas
 IFS=, read -r -a sessions <<< "${FLAT_SESSIONS:-SS func,SS shift,FF func,FF shift}"
@@ -19,7 +20,7 @@ status=0
 for session in "${sessions[@]}"; do
     read -r corner mode <<< "$session"
     log=$OUT/$corner.$mode.log
-    FLAT_CORNER=$corner FLAT_MODE=$mode laypnr -exit -no_splash -threads "$THREADS" \
+    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_REPORTS=${FLAT_REPORTS:-} laypnr -exit -no_splash -threads "$THREADS" \
         scripts/flat_timing.tcl > "$log" 2>&1 || status=1
     grep -E '^(flat |FLAT TIMING)' "$log" || { echo "FLAT TIMING FAIL: no verdict in $log"; status=1; }
 done

@@ -28,6 +28,7 @@ LAYOUT_HOOKS   := tools/hooks
 SIMULATOR     := poppy
 SIMULATE       = $(SIMULATOR) sim
 FOUR_STATE_COMMAND = tools/four_state.sh
+ACTIVITY_COMMAND   = tools/activity.sh
 
 # --------------------------------------------------------------
 # Equivalence
