@@ -46,8 +46,7 @@ of its final extraction.
 The SDC files take their port delays from the mean clock arrival at the
 port registers through the procedure ``at_mean_arrival`` of the sign-off
 command's ``sdc.tcl``, which they source. Reading them elsewhere needs that
-procedure, or the delays written out against the clock. The tile's port
-budgets are derived in the Specification, section 10.
+procedure, or the delays written out against the clock.
 
 Each timing view is written in a session with one corner loaded, from the
 SDC without its port driving cell, so the arcs hold no driver delay. The
