@@ -146,15 +146,19 @@ is taken over the sign-off power window, 1300 to 1860 ns of the run.
 with two-state cell models that ``scripts/cell_models.py`` writes from the
 kit's Liberty, and ``tb/wmc_activity.cpp`` opens the SAIF at the first event
 of the window and closes it at its end. The SAIF covers every net of the
-block, scope ``wmc_tb/dut`` for the top and ``wmc_tb/dut/u_tile_0`` to
-``u_tile_7`` for the tiles (559,509 nets over 559.792 ns).
+block, scope ``TOP/wmc_tb/dut`` for the top and ``TOP/wmc_tb/dut/u_tile_0``
+to ``u_tile_7`` for the tiles (559,509 nets over 559.792 ns).
 
 The sign-off power check writes its activity in a form of its own, from a
 simulation of its own, so that file is not handed off. The SAIF is written
 from the same bench run and window instead. Its clock and tag toggle counts
 equal those of the sign-off activity (1,186 clock transitions in the window),
-but some data nets differ (``sm0_rsp_data[0]`` 185 against 211 transitions),
-and the block's power has not been computed from the SAIF.
+but some data nets differ (``sm0_rsp_data[0]`` 185 against 211 transitions).
+Read into OpenROAD with ``read_saif`` on the tile's netlist at TT, the SAIF
+annotated only 1,254 pins, so its net names do not yet match the netlist
+for most nets and the power it gives has not been compared with the sign-off
+figure. Until that is mended the SAIF serves for the port and register
+activity, and the sign-off figures below stand.
 
 The sign-off figures at this load are given in the next table. The drop of the
 two levels adds, and its limit is shared as the Specification, section 12,

@@ -368,8 +368,8 @@ HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode).SS $(mode).FF)
 
 handoff: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(ACTIVITY_BUILD)/wmc_top.saif
 	rm -rf $(HANDOFF)
-	$(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_BUILD)/$(TILE)_CORNER.spef,wmc_tb/dut/u_tile_0 to wmc_tb/dut/u_tile_7)
-	$(call handoff_level,$(TOP),$(TOP_BUILD),$(TOP_BUILD)/7_final.spef,wmc_tb/dut)
+	$(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_BUILD)/$(TILE)_CORNER.spef,TOP/wmc_tb/dut/u_tile_0 to TOP/wmc_tb/dut/u_tile_7)
+	$(call handoff_level,$(TOP),$(TOP_BUILD),$(TOP_BUILD)/7_final.spef,TOP/wmc_tb/dut)
 	@mkdir -p $(HANDOFF)/timing
 	status=0; \
 	for level in $(TILE) $(TOP); do \
