@@ -68,7 +68,7 @@ opened=$(awk '/^ACTIVITY opened/ {print $3}' "$out/window.log")
 [ "$opened" = "$(awk '/^ACTIVITY opened/ {print $3}' "$out/opening.log")" ] || fail "the two runs opened at different times"
 
 python3 scripts/saif_window.py "$out/window.saif" "$out/opening.saif" "$opened" "$out/wmc_top.saif" \
-  "Power-virus activity of wmc_top, scope wmc_tb/dut, routed netlists of both levels" \
+  "Power-virus activity of wmc_top, scope TOP/wmc_tb/dut, routed netlists of both levels" \
   "Bench run: workload test, $run_plusargs, simulator build of tools/activity.sh" \
   "Window: $from_ns to $to_ns ns of the run, the sign-off power window" \
   || fail "window"
