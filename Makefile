@@ -68,8 +68,46 @@ signoff: layout
 	$(MAKE) probes || status=1; \
 	exit $$status
 
+# --------------------------------------------------------------
+# Grids before the IR fixes
+# --------------------------------------------------------------
+
+# Power and IR of each level's grid before its fixes, on the placement of
+# the normal layout, and the flat drop of the pair at 1.25 times the load.
+# The top counts each tile with the power of the tile's own whole run, so
+# make signoff comes first. These grids are expected to miss their limits,
+# so the verdicts are printed and not held, and the target fails only when
+# a run leaves no drop table or map.
+TILE_BEFORE_SIGNOFF := build/signoff/$(TILE).$(IR_BEFORE)
+TOP_BEFORE_SIGNOFF  := build/signoff/$(TOP).$(IR_BEFORE)
+FLAT_BEFORE         := build/own_checks/$(IR_BEFORE)
+
+.PHONY: ir-before ir-before-timing
+
+ir-before: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
+	-signoff run signoff/$(TILE).toml -D layout=$(TILE_BEFORE) --only power,ir -j $(THREADS) \
+	    --out $(TILE_BEFORE_SIGNOFF)
+	-signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) --only power,ir -j $(THREADS) \
+	    --out $(TOP_BEFORE_SIGNOFF)
+	rm -f $(FLAT_BEFORE)/VDD.flat_ir.png $(FLAT_BEFORE)/VSS.flat_ir.png
+	-python3 scripts/flat_ir.py --tile-ir $(TILE_BEFORE_SIGNOFF)/ir --top-ir $(TOP_BEFORE_SIGNOFF)/ir \
+	    --top-def $(TOP_BEFORE)/7_final.def --out $(FLAT_BEFORE)
+	ls $(foreach rail,VDD VSS,$(TILE_BEFORE_SIGNOFF)/ir/$(rail).voltage.csv \
+	    $(TOP_BEFORE_SIGNOFF)/ir/$(rail).voltage.csv $(FLAT_BEFORE)/$(rail).flat_ir.png) > /dev/null
+
+# Setup and hold of both layouts before the fixes, against the slack of
+# the signed-off runs
+ir-before-timing: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
+	status=0; \
+	signoff run signoff/$(TILE).toml -D layout=$(TILE_BEFORE) --only slack -j $(THREADS) \
+	    --out $(TILE_BEFORE_SIGNOFF).timing || status=1; \
+	signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) --only slack -j $(THREADS) \
+	    --out $(TOP_BEFORE_SIGNOFF).timing || status=1; \
+	exit $$status
+
 clean:
-	rm -rf build/$(TILE) build/$(TOP) build/signoff build/unit build/bench
+	rm -rf build/$(TILE) build/$(TOP) build/$(TILE).$(IR_BEFORE) build/$(TOP).$(IR_BEFORE) \
+	    build/signoff build/unit build/bench
 
 # --------------------------------------------------------------
 # Pictures for the documents

@@ -385,3 +385,100 @@ handoff: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(ACTIVITY_BUILD)/wmc
 
 $(TOP)-check: $(TOP_BUILD)/4_place.odb
 	python3 scripts/check_floorplan.py $(TOP) $(TOP_BUILD)/4_place.def --lef $(TOP_MACRO_LEFS)
+
+# ==============================================================
+# Grids before the IR fixes
+# ==============================================================
+
+# Each level's placed database is copied, its grid is rebuilt with the
+# settings of FLOW_VARIANT=ir_before, and the clock tree, routing and final
+# stages run again from it, so that the drop and timing before and after
+# the fixes of the hot-spot record come from one placement.
+IR_BEFORE   := ir_before
+TILE_BEFORE := build/$(TILE).$(IR_BEFORE)
+TOP_BEFORE  := build/$(TOP).$(IR_BEFORE)
+BEFORE_ENV  := FLOW_VARIANT=$(IR_BEFORE)
+
+.PHONY: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
+
+# --------------------------------------------------------------
+# Tile
+# --------------------------------------------------------------
+
+$(TILE_BEFORE)/digests/place: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/settings.tcl \
+        $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TILE_BEFORE)/4_place.odb: $(TILE_BEFORE)/digests/place
+	$(call run_stage,strip_grid,FLOW_INPUT=$(TILE_BUILD)/4_place FLOW_OUTPUT=$(TILE_BEFORE)/4_place_bare \
+	    $(LAYOUT_COMMAND) flow/common/strip_grid.tcl,$(TILE_BEFORE))
+	$(call run_stage,pdn,$(BEFORE_ENV) FLOW_INPUT=$(TILE_BEFORE)/4_place_bare FLOW_OUTPUT=$(TILE_BEFORE)/4_place \
+	    $(LAYOUT_COMMAND) $(TILE_FLOW)/pdn.tcl,$(TILE_BEFORE))
+
+$(TILE_BEFORE)/digests/cts: $(TILE_BEFORE)/4_place.odb $(TILE_SDC) $(TILE_FLOW)/cts.tcl \
+        $(TILE_FLOW)/settings.tcl $(LAYOUT_HOOKS)/cts.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TILE_BEFORE)/5_cts.odb: $(TILE_BEFORE)/digests/cts
+	$(call run_stage,cts,$(BEFORE_ENV) FLOW_INPUT=$(TILE_BEFORE)/4_place FLOW_OUTPUT=$(TILE_BEFORE)/5_cts \
+	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BEFORE)/reports FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	    $(LAYOUT_COMMAND) $(TILE_FLOW)/cts.tcl,$(TILE_BEFORE))
+
+$(TILE_BEFORE)/digests/route: $(TILE_BEFORE)/5_cts.odb $(TILE_SDC) $(TILE_FLOW)/route.tcl \
+        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TILE_BEFORE)/6_route.odb: $(TILE_BEFORE)/digests/route
+	$(call run_stage,route,$(BEFORE_ENV) FLOW_INPUT=$(TILE_BEFORE)/5_cts FLOW_OUTPUT=$(TILE_BEFORE)/6_route \
+	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BEFORE)/reports $(LAYOUT_COMMAND) $(TILE_FLOW)/route.tcl,$(TILE_BEFORE))
+
+$(TILE_BEFORE)/digests/final: $(TILE_BEFORE)/6_route.odb $(TILE_SDC) $(TILE_FLOW)/finish.tcl \
+        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TILE_BEFORE)/7_final.odb $(TILE_BEFORE)/7_final.def $(TILE_BEFORE)/7_final.v $(TILE_BEFORE)/7_final.spef &: \
+        $(TILE_BEFORE)/digests/final
+	$(call run_stage,final,$(BEFORE_ENV) FLOW_INPUT=$(TILE_BEFORE)/6_route FLOW_OUTPUT=$(TILE_BEFORE)/7_final \
+	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BEFORE)/reports $(LAYOUT_COMMAND) $(TILE_FLOW)/finish.tcl,$(TILE_BEFORE))
+
+$(TILE)-$(IR_BEFORE): $(TILE_BEFORE)/7_final.def
+
+# --------------------------------------------------------------
+# Top
+# --------------------------------------------------------------
+
+$(TOP_BEFORE)/digests/place: $(TOP_BUILD)/4_place.odb $(TOP_MACRO_LEFS) $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl \
+        $(TOP_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TOP_BEFORE)/4_place.odb: $(TOP_BEFORE)/digests/place
+	$(call run_stage,strip_grid,$(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/4_place FLOW_OUTPUT=$(TOP_BEFORE)/4_place_bare \
+	    $(LAYOUT_COMMAND) flow/common/strip_grid.tcl,$(TOP_BEFORE))
+	$(call run_stage,pdn,$(BEFORE_ENV) $(TOP_ENV) FLOW_INPUT=$(TOP_BEFORE)/4_place_bare \
+	    FLOW_OUTPUT=$(TOP_BEFORE)/4_place $(LAYOUT_COMMAND) $(TOP_FLOW)/pdn.tcl,$(TOP_BEFORE))
+
+$(TOP_BEFORE)/digests/cts: $(TOP_BEFORE)/4_place.odb $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS) $(TOP_SDC) \
+        $(TOP_FLOW)/cts.tcl $(LAYOUT_HOOKS)/cts.tcl $(TOP_STAGE_FILES) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TOP_BEFORE)/5_cts.odb: $(TOP_BEFORE)/digests/cts
+	$(call run_stage,cts,$(BEFORE_ENV) $(TOP_ENV) FLOW_INPUT=$(TOP_BEFORE)/4_place FLOW_OUTPUT=$(TOP_BEFORE)/5_cts \
+	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BEFORE)/reports FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	    $(LAYOUT_COMMAND) $(TOP_FLOW)/cts.tcl,$(TOP_BEFORE))
+
+$(TOP_BEFORE)/digests/route: $(TOP_BEFORE)/5_cts.odb $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_STAGE_FILES) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TOP_BEFORE)/6_route.odb: $(TOP_BEFORE)/digests/route
+	$(call run_stage,route,$(BEFORE_ENV) $(TOP_ENV) FLOW_INPUT=$(TOP_BEFORE)/5_cts FLOW_OUTPUT=$(TOP_BEFORE)/6_route \
+	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BEFORE)/reports $(LAYOUT_COMMAND) $(TOP_FLOW)/route.tcl,$(TOP_BEFORE))
+
+$(TOP_BEFORE)/digests/final: $(TOP_BEFORE)/6_route.odb $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_STAGE_FILES) FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TOP_BEFORE)/7_final.odb $(TOP_BEFORE)/7_final.def $(TOP_BEFORE)/7_final.v $(TOP_BEFORE)/7_final.spef &: \
+        $(TOP_BEFORE)/digests/final
+	$(call run_stage,final,$(BEFORE_ENV) $(TOP_ENV) FLOW_INPUT=$(TOP_BEFORE)/6_route FLOW_OUTPUT=$(TOP_BEFORE)/7_final \
+	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BEFORE)/reports $(LAYOUT_COMMAND) $(TOP_FLOW)/finish.tcl,$(TOP_BEFORE))
+
+$(TOP)-$(IR_BEFORE): $(TOP_BEFORE)/7_final.def

@@ -5,10 +5,14 @@
 include = "signoff/wmc_tile.limits.toml"
 design  = "designs/wmc_tile.json"
 
+# A layout built elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/wmc_tile"
+
 [files]
 synth = "build/wmc_tile/synth/wmc_tile.v"
-def   = "build/wmc_tile/7_final.def"
-gds   = "build/wmc_tile/wmc_tile.gds"
+def   = "$layout/7_final.def"
+gds   = "$layout/wmc_tile.gds"
 
 # --------------------------------------------------------------
 # Frozen outline

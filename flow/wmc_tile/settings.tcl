@@ -113,3 +113,20 @@ foreach flavour {L R SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# --------------------------------------------------------------
+# Grid before the IR fixes
+# --------------------------------------------------------------
+
+# FLOW_VARIANT=ir_before rebuilds the tile's first grid and tree on a copy
+# of the placed database, so that the hot spots and their fixes are
+# compared on one placement: M5 and M6 at 10.8 um, the thin M5 and no
+# padding at the clock cells
+if {[info exists env(FLOW_VARIANT)] && $env(FLOW_VARIANT) eq "ir_before"} {
+    set m5_strap_width     0.12
+    set m5_strap_pitch     10.8
+    set m5_strap_offset    2.7
+    set m6_strap_pitch     10.8
+    set m6_strap_offset    2.7
+    set clock_cell_padding 0
+}

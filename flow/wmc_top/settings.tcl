@@ -121,3 +121,13 @@ foreach flavour {L R SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# --------------------------------------------------------------
+# Grid before the IR fixes
+# --------------------------------------------------------------
+
+# FLOW_VARIANT=ir_before rebuilds the top's first grid on a copy of the
+# placed database, with the strap pairs under the bumps only
+if {[info exists env(FLOW_VARIANT)] && $env(FLOW_VARIANT) eq "ir_before"} {
+    set bump_strap_sets {0 2}
+}
