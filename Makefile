@@ -87,8 +87,8 @@ FLAT_BEFORE         := build/own_checks/$(IR_BEFORE)
 ir-before: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
 	-signoff run signoff/$(TILE).toml -D layout=$(TILE_BEFORE) --only power,ir -j $(THREADS) \
 	    --out $(TILE_BEFORE_SIGNOFF)
-	-signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) --only power,ir -j $(THREADS) \
-	    --out $(TOP_BEFORE_SIGNOFF)
+	-signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
+	    --only power,ir -j $(THREADS) --out $(TOP_BEFORE_SIGNOFF)
 	rm -f $(FLAT_BEFORE)/VDD.flat_ir.png $(FLAT_BEFORE)/VSS.flat_ir.png
 	-python3 scripts/flat_ir.py --tile-ir $(TILE_BEFORE_SIGNOFF)/ir --top-ir $(TOP_BEFORE_SIGNOFF)/ir \
 	    --top-def $(TOP_BEFORE)/7_final.def --out $(FLAT_BEFORE)
@@ -101,8 +101,8 @@ ir-before-timing: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
 	status=0; \
 	signoff run signoff/$(TILE).toml -D layout=$(TILE_BEFORE) --only slack -j $(THREADS) \
 	    --out $(TILE_BEFORE_SIGNOFF).timing || status=1; \
-	signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) --only slack -j $(THREADS) \
-	    --out $(TOP_BEFORE_SIGNOFF).timing || status=1; \
+	signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
+	    --only slack -j $(THREADS) --out $(TOP_BEFORE_SIGNOFF).timing || status=1; \
 	exit $$status
 
 clean:

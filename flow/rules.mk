@@ -457,6 +457,15 @@ $(TOP_BEFORE)/4_place.odb: $(TOP_BEFORE)/digests/place
 	$(call run_stage,pdn,$(BEFORE_ENV) $(TOP_ENV) FLOW_INPUT=$(TOP_BEFORE)/4_place_bare \
 	    FLOW_OUTPUT=$(TOP_BEFORE)/4_place $(LAYOUT_COMMAND) $(TOP_FLOW)/pdn.tcl,$(TOP_BEFORE))
 
+# The straps under a bump are trimmed differently without the midway
+# straps, so the grid brings its own feed points
+$(TOP_BEFORE)/digests/bump_sources: $(TOP_BEFORE)/4_place.odb $(TOP_FLOW)/bump_sources.tcl FORCE
+	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
+
+$(TOP_BEFORE)/bump_sources.toml: $(TOP_BEFORE)/digests/bump_sources
+	$(call run_stage,bump_sources,$(BEFORE_ENV) $(TOP_ENV) FLOW_INPUT=$(TOP_BEFORE)/4_place FLOW_OUTPUT=$@ \
+	    $(LAYOUT_COMMAND) $(TOP_FLOW)/bump_sources.tcl,$(TOP_BEFORE))
+
 $(TOP_BEFORE)/digests/cts: $(TOP_BEFORE)/4_place.odb $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS) $(TOP_SDC) \
         $(TOP_FLOW)/cts.tcl $(LAYOUT_HOOKS)/cts.tcl $(TOP_STAGE_FILES) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
@@ -481,4 +490,4 @@ $(TOP_BEFORE)/7_final.odb $(TOP_BEFORE)/7_final.def $(TOP_BEFORE)/7_final.v $(TO
 	$(call run_stage,final,$(BEFORE_ENV) $(TOP_ENV) FLOW_INPUT=$(TOP_BEFORE)/6_route FLOW_OUTPUT=$(TOP_BEFORE)/7_final \
 	    FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(TOP_BEFORE)/reports $(LAYOUT_COMMAND) $(TOP_FLOW)/finish.tcl,$(TOP_BEFORE))
 
-$(TOP)-$(IR_BEFORE): $(TOP_BEFORE)/7_final.def
+$(TOP)-$(IR_BEFORE): $(TOP_BEFORE)/7_final.def $(TOP_BEFORE)/bump_sources.toml

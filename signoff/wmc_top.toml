@@ -2,12 +2,14 @@
 # wmc_top.toml  Sign-off configuration of the coalescer block
 # ==============================================================
 
-include = ["signoff/wmc_top.limits.toml", "signoff/wmc_top.sources.toml"]
+include = ["signoff/wmc_top.limits.toml", "$sources"]
 design  = "design.json"
 
-# A layout built elsewhere is judged with -D layout=FOLDER
+# A layout built elsewhere is judged with -D layout=FOLDER, and a grid
+# built elsewhere brings its own feed points with -D sources=FILE
 [vars]
-layout = "build/wmc_top"
+layout  = "build/wmc_top"
+sources = "signoff/wmc_top.sources.toml"
 
 [files]
 synth = "build/wmc_top/synth/wmc_top.v"
