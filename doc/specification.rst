@@ -743,6 +743,31 @@ top                    1.6 %           2.0 %             top sign-off
 flat, tiles and spine  2.4 %           3.0 %             project script at 1.25x
 =====================  ==============  ================  ===========================
 
+12.1 Hot spots and fixes
+------------------------
+
+The hot spots that the sign-off IR analysis found at the power-virus window,
+and the grid changes that cleared them, are listed in the next table. Each drop
+before and after is taken on the same placement (runs r12, r13 and r15).
+
+=====  ======================================  ===================================  ==========  ==========
+Level  Place                                   Fix                                  Before      After
+=====  ======================================  ===================================  ==========  ==========
+tile   south edge, spine side, reply buffer    M5 and M6 straps at 5.4 um, M5       1.81 % VDD  0.23 % VDD
+       and spine-edge buffers                  0.216 um wide
+tile   north edge, SM input flops              as above                             1.32 % VDD  0.11 % VDD
+tile   thread table's gated subtrees           as above, and 10 sites of padding    0.49 % VSS  0.20 % VSS
+                                               at clock buffers and clock gates
+top    east end of the spine, cache-port       M8 and M9 strap pairs midway         1.34 % VSS  1.05 % VSS
+       registers and hold buffers              between bump rows and columns
+top    clock buffers 30 um east of the         as above                             0.61 % VDD  0.48 % VDD
+       keep-out
+=====  ======================================  ===================================  ==========  ==========
+
+The tile's limit is 0.8 % and the top's 1.6 %. The top's straps gave back no
+timing. The tile's changes gave back 2.9 ps of setup slack at SS and 0.9 ps of
+hold slack at FF, and both stay positive.
+
 13 Test
 =======
 
