@@ -167,7 +167,27 @@ Built through the normal flow from the floorplan, the denser M8 and M9 moved
 21,991 of 26,064 placed instances, and the flow's routed setup estimate fell
 from +30.2 to +6.4 ps, so the change cannot land as a plain setting. Rebuilt on
 a copy of the signed-off placed database, as in section 1, the flow's estimate
-was +29.9 ps setup and +8.1 ps hold (+30.2 and +8.1 ps signed off).
+was +29.9 ps setup and +8.1 ps hold, against +30.2 and +8.1 ps for the
+signed-off layout.
+
+The top's whole sign-off run of that layout (``build/signoff/wmc_top.fix2``)
+gave the figures in the next table, read from its IR logs and its slack
+reports at 18:25, before its DRC, coverage and mutant checks had ended.
+
+==============================  ==============  ==============
+Figure                          Signed off      Denser M8, M9
+==============================  ==============  ==============
+VDD worst drop                  0.86 %          0.80 %
+VSS worst drop                  1.05 %          0.94 %
+beside the keep-out, VDD / VSS  0.48 / 0.45 %   0.45 / 0.42 %
+flat at 1.25 times, VDD / VSS   1.36 / 1.37 %   1.28 / 1.29 %
+setup, func SS                  +17.3 ps        +15.4 ps
+hold, func FF                   +8.0 ps         +8.0 ps
+==============================  ==============  ==============
+
+The denser straps gave back 1.9 ps of setup for 0.03 % beside the keep-out,
+so the change is not made, and the keep-out peak stands at 0.48 % on VDD and
+0.45 % on VSS. Its flat timing was not run.
 
 7 Results
 =========

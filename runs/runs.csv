@@ -33,3 +33,4 @@ r13,wmc_top,sign-off,7647e67,8,,,81.9,17.3,0,8.0,0,0,18.7,whole run with --recor
 r15a,wmc_tile,power and IR,9715a93,8,,,,10.3,0,11.8,,,,grid before its fixes on the signed-off placement (M5 and M6 at 10.8 um; 0.12 um M5; no clock padding); VDD 1.81 % VSS 0.77 % at 16.30 mW; slack from the sign-off check
 r15b,wmc_top,power and IR,f6420de,8,,,,17.2,0,7.9,,,,no midway M8 and M9 straps on the signed-off placement and tree; VDD 1.15 % VSS 1.34 % at 153.66 mW; feed points from its own grid
 r15c,both,flat IR,f6420de,8,,,,,,,,,,pair before the fixes at 1.25 times: VDD 3.60 % (over 3 %) VSS 2.29 %
+r15d,wmc_top,sign-off,f6420de,8,,,,15.4,0,8.0,,,,scratch: one more M8 and M9 strap of each net every 40 um on the signed-off placement; VDD 0.80 % VSS 0.94 %; keep-out 0.45/0.42 %; 1.9 ps of setup given back; not kept
