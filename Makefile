@@ -131,7 +131,16 @@ doc/images/flat_ir_%.png: build/own_checks/ir/%.flat_ir.png
 # and after the IR fixes. The maps depend on the sign-off results alone, so
 # that drawing them never starts the layout flow. Static pattern rules make a
 # missing result an error, where an implicit rule would keep the old map.
-IR_STATES ?= after
+IR_STATES ?= before after
+
+IR_TILE_IR_before  ?= $(TILE_BEFORE_SIGNOFF)/ir
+IR_TILE_DEF_before ?= $(TILE_BEFORE)/7_final.def
+IR_TILE_LEF_before ?= $(TILE_BUILD)/$(TILE).lef
+IR_TOP_IR_before   ?= $(TOP_BEFORE_SIGNOFF)/ir
+IR_TOP_DEF_before  ?= $(TOP_BEFORE)/7_final.def
+IR_SOURCES_before  ?= $(TOP_BEFORE)/bump_sources.toml
+IR_TILE_RUN_before ?= run r15a
+IR_FLAT_RUN_before ?= runs r15a and r15b
 
 IR_TILE_IR_after  ?= build/signoff/$(TILE)/ir
 IR_TILE_DEF_after ?= $(TILE_BUILD)/7_final.def

@@ -143,6 +143,20 @@ The VDD peak is the south-east corner of the tile north of the spine next to
 the channel at x 270 um. After the fixes the flat drop is 1.36 % on VDD and
 1.37 % on VSS (r13).
 
+The maps of each rail before and after the fixes are drawn by ``make
+pictures`` with ``scripts/ir_map.py`` from the folders of section 7 and the
+signed-off runs, each with its own scale in mV and in percent of 0.7 V. They
+are listed in the next table.
+
+==================  ==================================  =================================
+Map                 Before (r15a, r15b)                 After (r12, r13)
+==================  ==================================  =================================
+tile, VDD           ``doc/images/ir_tile_before_VDD``   ``doc/images/ir_tile_after_VDD``
+tile, VSS           ``doc/images/ir_tile_before_VSS``   ``doc/images/ir_tile_after_VSS``
+flat, VDD           ``doc/images/ir_flat_before_VDD``   ``doc/images/ir_flat_after_VDD``
+flat, VSS           ``doc/images/ir_flat_before_VSS``   ``doc/images/ir_flat_after_VSS``
+==================  ==================================  =================================
+
 6 Keep-out
 ==========
 

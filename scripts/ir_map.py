@@ -335,12 +335,14 @@ def flat_block_map(arguments):
     tiles = {name: (die[0] + x, die[1] + y, die[0] + x + tile_size[0], die[1] + y + tile_size[1])
              for name, (x, y, _) in placements.items()}
 
-    # Pixel centre of the worst drop, and whether it lies in a tile or the spine
+    # Pixel centre of the worst drop. A pixel is the worst node in its square
+    # micron, so one that touches a tile's edge is named after the tile.
     row, column = numpy.unravel_index(numpy.argmax(flat), flat.shape)
     worst_x = die[0] + (column + 0.5) * PIXEL_UM
     worst_y = die[1] + (row + 0.5) * PIXEL_UM
+    half = 0.5 * PIXEL_UM
     place = next((name for name, (left, bottom, right, top) in tiles.items()
-                  if left <= worst_x <= right and bottom <= worst_y <= top), "spine")
+                  if left - half <= worst_x <= right + half and bottom - half <= worst_y <= top + half), "spine")
 
     top_watts = analysed_watts(arguments.top_ir, arguments.rail)
     tile_watts = analysed_watts(arguments.tile_ir, arguments.rail)
