@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/rules.mk
 
-.PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean
+.PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean hold-classes
 
 all: layout handoff
 
@@ -104,6 +104,18 @@ ir-before-timing: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
 	signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
 	    --only slack -j $(THREADS) --out $(TOP_BEFORE_SIGNOFF).timing || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------
+# Hold buffers by class
+# --------------------------------------------------------------
+
+# Hold buffers of each routed level by class, with the slack that each
+# class had before repair, in the levels' reports folders
+hold-classes: $(TILE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
+	HOLD_LEVEL=$(TILE) FLOW_INPUT=$(TILE_BUILD)/7_final FLOW_SDC=$(TILE_SDC) \
+	    HOLD_REPORT=$(TILE_BUILD)/reports/hold_classes.rpt $(LAYOUT_COMMAND) scripts/hold_classes.tcl
+	HOLD_LEVEL=$(TOP) $(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/7_final FLOW_SDC=$(TOP_SDC) \
+	    HOLD_REPORT=$(TOP_BUILD)/reports/hold_classes.rpt $(LAYOUT_COMMAND) scripts/hold_classes.tcl
 
 clean:
 	rm -rf build/$(TILE) build/$(TOP) build/$(TILE).$(IR_BEFORE) build/$(TOP).$(IR_BEFORE) \
