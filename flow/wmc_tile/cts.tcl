@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common constraints.tcl]
 source [file join [file dirname [info script]] .. common clock_padding.tcl]
-source [file join [file dirname [info script]] .. common hold_repair.tcl]
 
 read_db $env(FLOW_INPUT).odb
 read_constraints $env(FLOW_SDC)
@@ -34,11 +33,6 @@ set clock_tree_built 1
 read_constraints $env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-# The top delivers sm_req_valid about 30 ps later than its 400 ps budget
-# (17.3 ps of setup at the top in r13 against 54.4 ps in the tile), and
-# hold buffers on the SM address flops took that window in r14. The
-# layout keeps 40 ps more on this pin.
-set_input_delay {*}[at_mean_arrival clk] -max 440 [get_ports sm_req_valid]
 
 # --------------------------------------------------------------
 # Repair
@@ -47,7 +41,7 @@ set_input_delay {*}[at_mean_arrival clk] -max 440 [get_ports sm_req_valid]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_hold $hold_margin $scan_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt

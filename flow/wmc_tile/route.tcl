@@ -6,18 +6,12 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common constraints.tcl]
 source [file join [file dirname [info script]] .. common clock_padding.tcl]
-source [file join [file dirname [info script]] .. common hold_repair.tcl]
 
 read_db $env(FLOW_INPUT).odb
 set clock_tree_built 1
 read_constraints $env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-# The top delivers sm_req_valid about 30 ps later than its 400 ps budget
-# (17.3 ps of setup at the top in r13 against 54.4 ps in the tile), and
-# hold buffers on the SM address flops took that window in r14. The
-# layout keeps 40 ps more on this pin.
-set_input_delay {*}[at_mean_arrival clk] -max 440 [get_ports sm_req_valid]
 source [file join [file dirname [info script]] .. common parasitics.tcl]
 set_dont_use $layout_dont_use_cells
 
@@ -44,7 +38,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_hold $hold_margin $scan_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 pad_clock_cells $clock_cell_padding

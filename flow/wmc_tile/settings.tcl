@@ -95,12 +95,6 @@ set cts_setup_margin     10
 set hold_margin          15
 set route_setup_margin   5
 
-# A scan link runs from one flop's QN to the next flop's SI inside the
-# tile, so the flat timing of the top reads it as the tile alone does
-# (within 0.1 ps in r14) and only the 4 ps that extraction takes off the
-# estimate must be kept. At 15 ps two links in five took a buffer.
-set scan_hold_margin     8
-
 # --------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------
