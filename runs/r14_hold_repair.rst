@@ -136,3 +136,102 @@ A tree target that holds at both corners was not tried.
 The spine's links have the same cause as the tile's at a margin of 10 ps, and
 the same spread of gate groups. They stay as they are, since the top's margin
 leaves little to gain.
+
+4 Fix attempt
+=============
+
+The scan links of the tile were given a margin of their own. Hold repair runs
+twice after the tree and after global routing: first with the SI checks cut
+(``set_disable_timing -from CLK -to SI`` on every scan flop) at 15 ps, then with
+them restored at 8 ps (``scan_hold_margin`` in the tile's settings,
+``flow/common/hold_repair.tcl``). The 8 ps keep the 4 ps that extraction takes
+off the estimate with as much again to spare. The top was left at one pass of
+10 ps. Each build ran the tile and then the top from RTL in the branch's own
+build folder (``make layout THREADS=4``), and the top read the new tile views.
+The builds are compared in the next table, with the figures of the final stage
+(extracted parasitics, the top timed through the tile views).
+
+==========================  ============  ===========  ===========  ===========  ===========
+Figure                      r12 and r13   Build 1      Build 2      Build 3      Build 4
+==========================  ============  ===========  ===========  ===========  ===========
+tile hold buffers           7,905         5,536        5,538        5,537        5,456
+tile scan-link buffers      5,253         2,390        not read     not read     2,316
+tile hold buffer area       634.0 um2     437.8 um2    not read     not read     436.8 um2
+tile design area            9,946 um2     9,756 um2    not read     not read     9,777 um2
+tile setup / hold, final    +13.7 / +10.8 +13.4 / +3.5 not read     +12.9 / +3.3 +9.2 / +3.5
+top hold buffers            6,022         5,404        6,853        6,078        8,828
+top setup / hold, final     +30.2 / +8.1  +1.1 / +8.1  +1.0 / +8.2  -2.4 / +3.9  -20.4 / +6.7
+==========================  ============  ===========  ===========  ===========  ===========
+
+The margin did what was asked of it in the tile: the scan-link buffers fell
+from 5,253 to about 2,300 in every build, 2,900 fewer in each tile and about
+23,000 fewer in the block. The tile's worst hold at the final stage fell from
++10.8 to +3.5 ps, on a functional path (``u_beat_buffer.g_entry[1].data_q[388]``
+to ``u_sort.valid_q[3]``), not on a scan link.
+
+The top lost its setup window at the SM ports each time. In build 1 the route
+stage of the tile padded the reset path into ``u_input.sm_req_ready`` with a
+buffer on the last net before its D input, which also ends the sm_req_valid
+path, and the tile's setup slack on that path fell from 54.4 to 24.8 ps:
+
+.. code-block:: text
+
+   rebuffer3018/Y (INVx4_ASAP7_75t_SL)         1024.9
+   hold14322/Y (BUFx2_ASAP7_75t_R)             1067.9   +43.0
+   u_input.sm_req_ready$_SDFF_PP0_/D           slack 24.8 (tile, 400 ps budget)
+   sm2_req_valid to u_tile_2/sm_req_valid      slack +1.1 (top, final stage)
+
+The tile's budget of 400 ps on sm_req_valid is about 24 ps looser than what the
+top gives at the final stage, and about 37 ps looser than what the top's
+sign-off reads (r13: +30.8 ps at the final stage, +17.3 ps in sign-off, with
+54.4 ps in the tile). The signed-off layout holds that window by the chance of
+where its hold buffers fell. Build 2 kept the D net from hold repair, and the
+buffer moved one net up. Build 3 kept every net from the last gate to D, and
+six hold buffers for the SM address flops then stood after the capture mux that
+sm_req_valid drives (``u_input.s0_addr[255]``, top -2.4 ps). Build 4 added 40 ps
+to the sm_req_valid budget in the tree and routing stages only. Its tile gave
+the top's SM request paths their window back, but the top's repair then put
+4,256 hold buffers on the SM return outputs (seven in series on
+``sm1_rsp_data[218]``), which cost setup there (-20.4 ps). Removed, those loads
+show at least +26.5 ps of hold at FF, so the top's tree-stage estimate asked
+for them. Their cause was not found in the time of this run.
+
+5 Results and what was not run
+==============================
+
+The whole sign-off run of the build 4 tile (``signoff run signoff/wmc_tile.toml
+-j 4 --out build/signoff/wmc_tile.hold``, started 17:46) had passed every check
+that had ended by 18:36: lock, placement, size, design, structure, grid, lvs,
+equiv, crossings, bench, coverage, routing, power, electrical, parasitics,
+slack, corners, ir and rtl. Its figures are compared with r12 in the next table.
+
+=================================  ============  =========================
+Figure                             r12           r14 build 4 (partial run)
+=================================  ============  =========================
+hold buffers                       7,905         5,456
+hold buffer area                   634.0 um2     436.8 um2
+power at the power-virus window    16.37 mW      16.6 mW
+IR drop VDD / VSS                  0.23 / 0.20 % 0.24 / 0.21 %
+setup, func SS                     +7.4 ps       +3.1 ps
+hold, func and shift FF            +10.9 ps      +5.2 ps
+=================================  ============  =========================
+
+The tile alone still signs off with the scan margin, and its power did not
+fall, so the scan-link buffers switch little under the power-virus load, which
+runs in the functional mode. The top was not signed off, because its final
+stage already missed setup by 20.4 ps. The top's whole run, flat timing and
+flat IR were therefore not run on any of the four builds, and the top's power
+and IR after the change are not known. The DRC, gate-level simulation and
+mutant checks of the tile run had not ended when this record was written.
+
+The flow change is taken back, and the signed-off layout of r12 and r13 stays.
+The classes and ``make hold-classes`` stay. The next steps, by size of the
+gain, are these:
+
+- the scan margin again, once the tile's budget on sm_req_valid matches what
+  the top delivers, so that no hold buffer can take the top's window
+- the hold budget of the reply buses between the levels, which needs the
+  specification's budget changed (about 2,000 buffers a tile)
+- the top's estimate of its clock trunks against extraction at the cache reply
+  registers (most of 2,885 buffers)
+- a top tree that holds at both corners for the tile-to-spine paths (1,817)

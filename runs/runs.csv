@@ -30,6 +30,8 @@ r11d,wmc_top,global route,6a5f1f3,8,,,,,,,,,,scratch: channel rows let 12000 spi
 r11e,wmc_top,sign-off,6a5f1f3,8,,,81.9,17.3,0,8.0,0,0,18.7,whole run FAIL only on three pending rows that covered nothing; port buffers pass; IR VDD 0.86 % VSS 1.05 % at the power-virus window
 r12,wmc_tile,sign-off,7647e67,8,49869,9898,52.6,7.4,0,10.9,0,0,5.1,whole run with --record after the new hazards cases: SIGNOFF PASS; mutants 96.7 %; IR VDD 0.23 % VSS 0.20 % at 16.4 mW
 r13,wmc_top,sign-off,7647e67,8,,,81.9,17.3,0,8.0,0,0,18.7,whole run with --record: SIGNOFF PASS; port buffers, levels and goals pass; IR VDD 0.86 % VSS 1.05 % at 153.7 mW; flat setup +22.4 hold +8.1 ps; flat IR 1.36/1.37 % at 1.25 times
+r14a,wmc_tile,sign-off,c9e9935,8,,9777,,3.1,0,5.2,,,,scan links repaired to 8 ps: 5456 hold buffers against 7905; partial whole run passed every check that ended; IR VDD 0.24 % VSS 0.21 % at 16.6 mW; taken back
+r14b,wmc_top,detailed route,c9e9935,8,,160803,82,-20.4,,6.7,,,,with the r14a tile: 8828 hold buffers; sm1_rsp_data outputs miss setup behind 7 hold buffers; not signed off; taken back
 r15a,wmc_tile,power and IR,6eb0eaf,8,,,,10.3,0,11.8,,,,grid before its fixes on the signed-off placement (M5 and M6 at 10.8 um; 0.12 um M5; no clock padding); VDD 1.81 % VSS 0.77 % at 16.30 mW; slack from the sign-off check
 r15b,wmc_top,power and IR,8ab17bb,8,,,,17.2,0,7.9,,,,no midway M8 and M9 straps on the signed-off placement and tree; VDD 1.15 % VSS 1.34 % at 153.66 mW; feed points from its own grid
 r15c,both,flat IR,8ab17bb,8,,,,,,,,,,pair before the fixes at 1.25 times: VDD 3.60 % (over 3 %) VSS 2.29 %
