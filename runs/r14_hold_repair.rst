@@ -221,8 +221,9 @@ fall, so the scan-link buffers switch little under the power-virus load, which
 runs in the functional mode. The top was not signed off, because its final
 stage already missed setup by 20.4 ps. The top's whole run, flat timing and
 flat IR were therefore not run on any of the four builds, and the top's power
-and IR after the change are not known. The DRC, gate-level simulation and
-mutant checks of the tile run had not ended when this record was written.
+and IR after the change are not known. DRC and gate-level simulation passed later in the
+same run. The run was stopped at 18:45 with only the mutant check open, so it
+has no verdict.
 
 The flow change is taken back, and the signed-off layout of r12 and r13 stays.
 The classes and ``make hold-classes`` stay. The next steps, by size of the
