@@ -216,7 +216,7 @@ setup, func SS                     +7.4 ps       +3.1 ps
 hold, func and shift FF            +10.9 ps      +5.2 ps
 =================================  ============  =========================
 
-The tile alone still signs off with the scan margin, and its power did not
+The tile alone passed every check that ended with the scan margin, and its power did not
 fall, so the scan-link buffers switch little under the power-virus load, which
 runs in the functional mode. The top was not signed off, because its final
 stage already missed setup by 20.4 ps. The top's whole run, flat timing and
