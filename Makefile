@@ -134,10 +134,6 @@ doc/images/top_route.png: $(TOP_BUILD)/7_final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/7_final.def PICTURE_LEFS="$(TOP_MACRO_LEFS)" \
 	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$@ openroad -exit -no_splash scripts/layout_picture.tcl
 
-# Flat IR maps of both rails, as scripts/flat_ir.py draws them after make signoff
-doc/images/flat_ir_%.png: build/own_checks/ir/%.flat_ir.png
-	cp $< $@
-
 # Static IR maps of both rails, for the tile and flat across the block. Each
 # state names its own result folders, so the same rules draw the maps before
 # and after the IR fixes. The maps depend on the sign-off results alone, so
@@ -186,4 +182,4 @@ $(foreach state,$(IR_STATES),$(eval $(call ir_map_rules,$(state))))
 
 IR_MAPS := $(foreach state,$(IR_STATES),$(foreach level,tile flat,$(foreach rail,VDD VSS,doc/images/ir_$(level)_$(state)_$(rail).png)))
 
-pictures: doc/images/top_route.png doc/images/flat_ir_VDD.png doc/images/flat_ir_VSS.png $(IR_MAPS)
+pictures: doc/images/top_route.png $(IR_MAPS)

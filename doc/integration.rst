@@ -172,8 +172,11 @@ top, power-virus load      r13          153.7 mW  0.86 %    1.05 %
 flat, 1.25 times the load  own check    ``-``     1.36 %    1.37 %
 =========================  ===========  ========  ========  ========
 
-The flat limit is 3 % per rail. The flat IR maps of the sign-off run are kept as
-``doc/images/flat_ir_VDD.png`` and ``flat_ir_VSS.png``.
+The flat limit is 3 % per rail. The maps of each rail, for the tile and flat
+across the block, before and after the IR fixes, are kept in ``doc/images/``
+as ``ir_tile_after_VDD.png``, ``ir_flat_after_VSS.png`` and so on. Each has a
+scale in mV and in percent of the 0.7 V supply, the worst point, the bumps,
+the keep-out and the tile outlines.
 
 8 Clocks, resets and test
 =========================
