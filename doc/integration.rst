@@ -154,11 +154,12 @@ simulation of its own, so that file is not handed off. The SAIF is written
 from the same bench run and window instead. Its clock and tag toggle counts
 equal those of the sign-off activity (1,186 clock transitions in the window),
 but some data nets differ (``sm0_rsp_data[0]`` 185 against 211 transitions).
-Read into OpenROAD with ``read_saif`` on the tile's netlist at TT, the SAIF
-annotated only 1,254 pins, so its net names do not yet match the netlist
-for most nets and the power it gives has not been compared with the sign-off
-figure. Until that is mended the SAIF serves for the port and register
-activity, and the sign-off figures below stand.
+The SAIF is written by net, and its net names are those of the netlists.
+OpenROAD's ``read_saif`` takes only pin entries of leaf instances and the
+ports of the scope, so on the tile's netlist at TT it annotated 1,254 pins,
+exactly the tile's ports, and the power it gives has not been compared with
+the sign-off figure. A tool that annotates by net reads the whole file. The
+sign-off figures below stand.
 
 The sign-off figures at this load are given in the next table. The drop of the
 two levels adds, and its limit is shared as the Specification, section 12,
