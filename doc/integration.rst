@@ -36,6 +36,8 @@ File                   Contents                                    Made by
 ``NAME.shift.sdc``     scan shift constraints                      ``constraints/``
 ``NAME.saif``          power-virus activity of the block           ``tools/activity.sh`` (section 7)
 ``NAME.saif.txt``      bench run, window and scope of the SAIF     ``flow/rules.mk``
+``NAME.pins.saif``     the same activity by pin, tile ``u_tile_0``  ``scripts/saif_pins.py``
+                       or the top
 =====================  ==========================================  ==============================================
 
 ASAP7 has one extraction rule set, so the three SPEF files of a level hold
@@ -156,10 +158,14 @@ equal those of the sign-off activity (1,186 clock transitions in the window),
 but some data nets differ (``sm0_rsp_data[0]`` 185 against 211 transitions).
 The SAIF is written by net, and its net names are those of the netlists.
 OpenROAD's ``read_saif`` takes only pin entries of leaf instances and the
-ports of the scope, so on the tile's netlist at TT it annotated 1,254 pins,
-exactly the tile's ports, and the power it gives has not been compared with
-the sign-off figure. A tool that annotates by net reads the whole file. The
-sign-off figures below stand.
+ports of the scope, so on the tile's netlist it annotates the 1,254 ports
+alone. ``scripts/saif_pins.py`` therefore also writes the activity by pin,
+each pin taking that of its net, for ``u_tile_0`` against the tile netlist
+and for the top against its own. Read into OpenROAD at TT with the tile's
+SPEF and propagated clocks, the tile's pin file annotated 230,119 pins and
+gave 16.6 mW (sequential 7.00, combinational 6.63, clock 2.92 mW), against
+16.37 mW in the sign-off run r12. This comparison was made by hand on the
+hand-off files of the r12 layout and is not part of ``make handoff``.
 
 The sign-off figures at this load are given in the next table. The drop of the
 two levels adds, and its limit is shared as the Specification, section 12,

@@ -339,7 +339,8 @@ $(TOP)-views: $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/$(TOP)_ss.lib $(TOP_BUILD)/$(
 
 # GDS, abstract, a timing view and SPEF for each corner, netlist, the SDC
 # of each mode and the power-virus SAIF, for each level in one folder, and
-# the timing reports of both levels and of the flat block
+# the timing reports of both levels and of the flat block. The SAIF comes by
+# net and, for OpenROAD's reader, by pin of one tile or of the top.
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
@@ -357,6 +358,8 @@ define handoff_level
 	cp $(ACTIVITY_BUILD)/wmc_top.saif $(HANDOFF)/$(1)/$(1).saif
 	head -3 $(ACTIVITY_BUILD)/wmc_top.saif | sed 's|^// ||' > $(HANDOFF)/$(1)/$(1).saif.txt
 	echo "Scope of $(1) in the SAIF: $(4)" >> $(HANDOFF)/$(1)/$(1).saif.txt
+	python3 scripts/saif_pins.py --saif $(ACTIVITY_BUILD)/wmc_top.saif --netlist $(2)/7_final.v --module $(1) \
+	    --scope $(5) --out $(HANDOFF)/$(1)/$(1).pins.saif
 endef
 
 $(ACTIVITY_BUILD)/wmc_top.saif: $(TILE_BUILD)/7_final.v $(TOP_BUILD)/7_final.v tb/wmc_activity.cpp \
@@ -368,8 +371,8 @@ HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode).SS $(mode).FF)
 
 handoff: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(ACTIVITY_BUILD)/wmc_top.saif
 	rm -rf $(HANDOFF)
-	$(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_BUILD)/$(TILE)_CORNER.spef,TOP/wmc_tb/dut/u_tile_0 to TOP/wmc_tb/dut/u_tile_7)
-	$(call handoff_level,$(TOP),$(TOP_BUILD),$(TOP_BUILD)/7_final.spef,TOP/wmc_tb/dut)
+	$(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_BUILD)/$(TILE)_CORNER.spef,TOP/wmc_tb/dut/u_tile_0 to TOP/wmc_tb/dut/u_tile_7,TOP/wmc_tb/dut/u_tile_0)
+	$(call handoff_level,$(TOP),$(TOP_BUILD),$(TOP_BUILD)/7_final.spef,TOP/wmc_tb/dut,TOP/wmc_tb/dut)
 	@mkdir -p $(HANDOFF)/timing
 	status=0; \
 	for level in $(TILE) $(TOP); do \
