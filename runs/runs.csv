@@ -36,3 +36,5 @@ r15a,wmc_tile,power and IR,6eb0eaf,8,,,,10.3,0,11.8,,,,grid before its fixes on 
 r15b,wmc_top,power and IR,8ab17bb,8,,,,17.2,0,7.9,,,,no midway M8 and M9 straps on the signed-off placement and tree; VDD 1.15 % VSS 1.34 % at 153.66 mW; feed points from its own grid
 r15c,both,flat IR,8ab17bb,8,,,,,,,,,,pair before the fixes at 1.25 times: VDD 3.60 % (over 3 %) VSS 2.29 %
 r15d,wmc_top,sign-off,8ab17bb,8,,,,15.4,0,8.0,,,,scratch: one more M8 and M9 strap of each net every 40 um on the signed-off placement; VDD 0.80 % VSS 0.94 %; keep-out 0.45/0.42 %; 1.9 ps of setup given back; not kept
+r16a,both,make signoff,2527fe2,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,clean clone at 8 threads: tile and top SIGNOFF PASS; every own check and 9 probes pass; figures equal r12 and r13; GDS differed in dates only; 1 h 24 min
+r16b,both,make signoff,cea019a,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,clean clone at 8 threads: tile and top SIGNOFF PASS; every own check and 9 probes pass; layout and figures equal r16a; GDS without dates; 1 h 35 min
