@@ -89,3 +89,24 @@ markers of the rules that stock blocks break too (26,000 to 27,000 in a tile
 sample) are not judged by the check and were not read. The draws overlap more
 than independent samples would, so the rest of each die needs many more
 seeds, and it has not been checked.
+
+4 Release runs and hand-off
+===========================
+
+In the folder of r16b, ``signoff run --release -j 4`` followed on each level,
+with the release bars and nothing open. The hand-off was then written by
+``make handoff THREADS=4`` from a clone of commit 2744e6d with the layout of
+r16b copied in; the content digests found every stage current, so nothing
+was rebuilt. The results are given in the next table.
+
+=============================  ===========================================================
+Run                            Result
+=============================  ===========================================================
+``wmc_tile`` release           SIGNOFF PASS, 28 checks passed, record within 2 %
+``wmc_top`` release            SIGNOFF PASS, 31 checks passed, record within 2 %, DRC on the
+                               same 415 windows as r16b
+``make handoff``               exit 0; both levels' files, the SAIF by net and by pin, 16
+                               timing reports; setup at SS and hold at FF met in every
+                               session (tile +7.2 / +10.8 ps, top +21.8 / +8.1 ps, flat
+                               +22.4 / +8.1 ps in the functional mode)
+=============================  ===========================================================

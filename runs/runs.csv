@@ -38,3 +38,4 @@ r15c,both,flat IR,8ab17bb,8,,,,,,,,,,pair before the fixes at 1.25 times: VDD 3.
 r15d,wmc_top,sign-off,8ab17bb,8,,,,15.4,0,8.0,,,,scratch: one more M8 and M9 strap of each net every 40 um on the signed-off placement; VDD 0.80 % VSS 0.94 %; keep-out 0.45/0.42 %; 1.9 ps of setup given back; not kept
 r16a,both,make signoff,2527fe2,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,clean clone at 8 threads: tile and top SIGNOFF PASS; every own check and 9 probes pass; figures equal r12 and r13; GDS differed in dates only; 1 h 24 min
 r16b,both,make signoff,cea019a,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,clean clone at 8 threads: tile and top SIGNOFF PASS; every own check and 9 probes pass; layout and figures equal r16a; GDS without dates; 1 h 35 min
+r16c,both,release,cea019a,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,signoff run --release on the r16b build: tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (31 checks) with nothing open; release 1.0
