@@ -9,16 +9,13 @@ proc setting {name default} {
     return $default
 }
 
-proc require {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        puts "FLAT TIMING FAIL: missing $path"
-        exit 1
-    }
-    return $path
-}
-
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
+source scripts/timing_report.tcl
+
+proc require {path} {
+    return [require_input $path "FLAT TIMING FAIL"]
+}
 
 set corner [setting FLAT_CORNER SS]
 set mode   [setting FLAT_MODE func]
@@ -95,32 +92,19 @@ report_parasitic_annotation -report_unannotated
 report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_tns -$check -digits 1
 
-# Hand-off reports, when a folder is named for them
-set reports [setting FLAT_REPORTS ""]
-if {$reports ne ""} {
-    file mkdir $reports
-    set report $reports/flat.$mode.$corner.rpt
-    set channel [open $report w]
-    puts $channel "flat $mode $label at $corner: $top_netlist, $top_spef, $tile_netlist, $tile_spef in u_tile_0 to u_tile_7, $sdc"
-    close $channel
-    report_parasitic_annotation >> $report
-    report_worst_slack -$check -digits 1 >> $report
-    report_wns -$check -digits 1 >> $report
-    report_tns -$check -digits 1 >> $report
-    report_checks -path_delay $check -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-        -digits 1 >> $report
-}
-
 set slack [sta::worst_slack_cmd $check]
 set violators [sta::endpoint_violation_count $check]
 set summary [format "flat %s %s at %s: worst slack %.1f ps, %d failing endpoints" \
     $mode $label $corner [sta::time_sta_ui $slack] $violators]
-puts $summary
+
+# Hand-off reports, when a folder is named for them
+set reports [setting FLAT_REPORTS ""]
 if {$reports ne ""} {
-    set channel [open $report a]
-    puts $channel $summary
-    close $channel
+    write_timing_report $reports/flat.$mode.$corner.rpt \
+        "flat $mode $label at $corner: $top_netlist, $top_spef, $tile_netlist, $tile_spef in u_tile_0 to u_tile_7, $sdc" \
+        $check $summary
 }
+puts $summary
 
 if {$slack < 0} {
     puts "FLAT TIMING FAIL: $mode $label at $corner"

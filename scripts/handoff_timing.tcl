@@ -2,16 +2,13 @@
 # handoff_timing.tcl  Timing reports of one hand-off level
 # ==============================================================
 
-proc require {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        puts "HANDOFF TIMING FAIL: missing $path"
-        exit 1
-    }
-    return $path
-}
-
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
+source scripts/timing_report.tcl
+
+proc require {path} {
+    return [require_input $path "HANDOFF TIMING FAIL"]
+}
 
 set level   $::env(HANDOFF_LEVEL)
 set corner  $::env(HANDOFF_CORNER)
@@ -63,23 +60,10 @@ set_propagated_clock [all_clocks]
 set check [expr {$corner eq "SS" ? "max" : "min"}]
 set label [expr {$corner eq "SS" ? "setup" : "hold"}]
 
-file mkdir [file dirname $report]
-set channel [open $report w]
-puts $channel "$level $mode $label at $corner: netlist $netlist, SPEF $spef, SDC $sdc"
-close $channel
-report_parasitic_annotation >> $report
-report_worst_slack -$check -digits 1 >> $report
-report_wns -$check -digits 1 >> $report
-report_tns -$check -digits 1 >> $report
-report_checks -path_delay $check -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 1 >> $report
-
 set slack [sta::worst_slack_cmd $check]
 set violators [sta::endpoint_violation_count $check]
 set summary [format "%s %s %s at %s: worst slack %.1f ps, %d failing endpoints" \
     $level $mode $label $corner [sta::time_sta_ui $slack] $violators]
-set channel [open $report a]
-puts $channel $summary
-close $channel
+write_timing_report $report "$level $mode $label at $corner: netlist $netlist, SPEF $spef, SDC $sdc" $check $summary
 puts $summary
 exit 0
