@@ -24,6 +24,7 @@ def saif_name(name):
 def read_scope(path, scope):
     """Header lines and the net durations of one scope"""
     header, nets, stack = [], {}, []
+    in_net = False
     with open(path) as saif:
         for line in saif:
             found = INSTANCE.match(line)
@@ -34,19 +35,18 @@ def read_scope(path, scope):
                 if not line.lstrip().startswith("(INSTANCE"):
                     header.append(line)
                 continue
-            if line.strip() == ")" and stack and not nets.get("__in_net__"):
-                stack.pop()
-                continue
             if line.strip() == "(NET":
-                nets["__in_net__"] = True
+                in_net = True
                 continue
-            if nets.get("__in_net__") and line.strip() == ")":
-                nets["__in_net__"] = False
+            if line.strip() == ")":
+                if in_net:
+                    in_net = False
+                else:
+                    stack.pop()
                 continue
             found = NET.match(line)
             if found and "/".join(stack) == scope:
                 nets[found.group(1)] = found.group(2)
-    nets.pop("__in_net__", None)
     if not nets:
         sys.exit(f"saif_pins: no nets under {scope} in {path}")
     return header, nets
