@@ -25,9 +25,11 @@ commit `cea019a`, and its figures below come from run r16b. Its layout, views
 and every sign-off figure equal those of the earlier runs r12 and r13 byte for
 byte. RTL freeze is declared (Specification, section 11.1), the frozen outline
 is part of the limits, and `signoff/pending` is empty. Later commits add the
-SAIF by pin to the hand-off and change documents, run records and picture
-rules only; `make handoff` ran on `2744e6d` with the release layout. CI
-(12 steps, coverage included) passed on `2744e6d` in 15 minutes.
+SAIF by pin to the hand-off, change documents, run records and picture
+rules, and share one report writer between the flat and hand-off timing
+scripts (their sixteen reports unchanged byte for byte); `make handoff` ran
+on `2744e6d` with the release layout. CI (12 steps, coverage included) passed
+on `2744e6d` in 15 minutes; the later commits touch nothing that CI runs.
 
 ## Targets and results
 
