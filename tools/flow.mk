@@ -16,10 +16,11 @@ SYNTH_COMMAND  = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # Layout
 # --------------------------------------------------------------
 
-# The router takes OpenROAD's command line and Tcl
-LAYOUT_TOOL    := laypnr
-LAYOUT_COMMAND  = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+# The router takes OpenROAD's command line and Tcl, and every session
+# reads the hooks that hold its own commands
 LAYOUT_HOOKS   := tools/hooks
+LAYOUT_TOOL    := laypnr
+LAYOUT_COMMAND  = FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
 # --------------------------------------------------------------
 # Simulation
