@@ -9,7 +9,7 @@ TILE_FLOW       := flow/$(TILE)
 TILE_SDC        := constraints/$(TILE).func.sdc
 TILE_RTL        ?= rtl/wmc_pkg.sv $(filter-out rtl/wmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TILE_PARAMETERS ?=
-FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl) $(wildcard $(LAYOUT_HOOKS)/*.tcl))
 SLOW_LIBS        = $(shell echo 'source flow/common/platform.tcl; puts $$slow_libs' | tclsh)
 
 .PHONY: FORCE $(TILE)-cts $(TILE)-route $(TILE)-final $(TILE)-gds $(TILE)-views $(TILE)-synth $(TILE)-floorplan $(TILE)-scan $(TILE)-pdn $(TILE)-place \

@@ -65,6 +65,11 @@ set layout_dont_use_cells {
     ICGx*DC_ASAP7*
 }
 
+# Hold repair may take the kit's delay cells, which are fractional drives
+# too. At FF an HB4xp67 adds about 37 ps, where a BUFx4 of the same area
+# adds 22, so one cell stands in place of two on a long hold pad.
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 set site            asap7sc7p5t
 set tap_cell        TAPCELL_ASAP7_75t_L
 set tie_high        {TIEHIx1_ASAP7_75t_L H}

@@ -41,7 +41,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt

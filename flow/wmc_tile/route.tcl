@@ -38,7 +38,9 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 global_route -start_incremental
 pad_clock_cells $clock_cell_padding

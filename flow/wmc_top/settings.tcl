@@ -100,7 +100,8 @@ set clock_cell_padding   10
 # --------------------------------------------------------------
 
 set cts_setup_margin     10
-set hold_margin          10
+set hold_margin          3
+set estimate_hold_margin -0.5
 set route_setup_margin   5
 
 # --------------------------------------------------------------
