@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/rules.mk
 
-.PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean hold-classes
+.PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean hold-classes scan-links
 
 all: layout handoff
 
@@ -116,6 +116,24 @@ hold-classes: $(TILE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 	    HOLD_REPORT=$(TILE_BUILD)/reports/hold_classes.rpt $(LAYOUT_COMMAND) scripts/hold_classes.tcl
 	HOLD_LEVEL=$(TOP) $(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/7_final FLOW_SDC=$(TOP_SDC) \
 	    HOLD_REPORT=$(TOP_BUILD)/reports/hold_classes.rpt $(LAYOUT_COMMAND) scripts/hold_classes.tcl
+
+# --------------------------------------------------------------
+# Scan-link hold offsets
+# --------------------------------------------------------------
+
+# Hold slack at FF in shift at every tile SI pin, flat and alone, with the
+# distributions of flat minus alone and of each estimate minus extraction
+SCAN_LINKS := build/own_checks/scan_links
+
+# Reads the routed databases as they stand, like the own checks
+scan-links:
+	mkdir -p $(SCAN_LINKS)
+	for view in flat extracted global placement; do \
+	    SCAN_LINK_VIEW=$$view SCAN_LINK_OUT=$(SCAN_LINKS)/$$view.txt \
+	        $(LAYOUT_COMMAND) scripts/scan_link_slacks.tcl > $(SCAN_LINKS)/$$view.log 2>&1 || exit 1; \
+	done
+	python3 scripts/scan_link_offsets.py --folder $(SCAN_LINKS) > $(SCAN_LINKS)/offsets.txt; \
+	    status=$$?; cat $(SCAN_LINKS)/offsets.txt; exit $$status
 
 clean:
 	rm -rf build/$(TILE) build/$(TOP) build/$(TILE).$(IR_BEFORE) build/$(TOP).$(IR_BEFORE) \
