@@ -66,8 +66,9 @@ if {[info commands read_lef] ne ""} {
     link_design wmc_top
 }
 
+set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 read_spef $top_spef
-foreach tile {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7} {
+foreach tile $tiles {
     read_spef -path $tile $tile_spef
 }
 
@@ -106,8 +107,19 @@ if {$reports ne ""} {
 }
 puts $summary
 
+# --------------------------------------------------------------
+# Tile pin budgets
+# --------------------------------------------------------------
+
+source scripts/tile_pin_budgets.tcl
+
+if {$pin_budget_misses} {
+    puts "FLAT TIMING FAIL: $mode $label at $corner, $pin_budget_misses tile pins below their budget"
+}
 if {$slack < 0} {
     puts "FLAT TIMING FAIL: $mode $label at $corner"
+}
+if {$slack < 0 || $pin_budget_misses} {
     exit 1
 }
 puts "FLAT TIMING PASS: $mode $label at $corner"
