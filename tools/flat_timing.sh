@@ -12,7 +12,9 @@ OUT=${FLAT_TIMING_OUT:-build/own_checks/timing}
 THREADS=${THREADS:-4}
 mkdir -p "$OUT"
 
-# FLAT_REPORTS names a folder for the full reports of every session.
+# FLAT_REPORTS names a folder for the full reports of every session. The
+# table of every tile pin against its budget goes beside each log, and
+# FLAT_TILE_SDC points the budgets at another copy of the tile's SDC.
 # One corner a session: setup at SS and hold at FF, in both modes, or the
 # sessions that FLAT_SESSIONS lists, separated by commas
 IFS=, read -r -a sessions <<< "${FLAT_SESSIONS:-SS func,SS shift,FF func,FF shift}"
@@ -20,8 +22,8 @@ status=0
 for session in "${sessions[@]}"; do
     read -r corner mode <<< "$session"
     log=$OUT/$corner.$mode.log
-    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_REPORTS=${FLAT_REPORTS:-} laypnr -exit -no_splash -threads "$THREADS" \
-        scripts/flat_timing.tcl > "$log" 2>&1 || status=1
+    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_REPORTS=${FLAT_REPORTS:-} FLAT_PIN_TABLE=$OUT/pins.$corner.$mode.txt \
+        laypnr -exit -no_splash -threads "$THREADS" scripts/flat_timing.tcl > "$log" 2>&1 || status=1
     grep -E '^(flat |FLAT TIMING)' "$log" || { echo "FLAT TIMING FAIL: no verdict in $log"; status=1; }
 done
 exit $status
