@@ -145,6 +145,22 @@ made flat_timing "$BUILD/top_heavy.spef" && \
         FLAT_SESSIONS="SS func" FLAT_TIMING_OUT="$BUILD/flat_timing" THREADS="$THREADS" tools/flat_timing.sh
 
 # --------------------------------------------------------------
+# Tile pin budgets: the spine inputs' hold budget raised to 40 ps
+# --------------------------------------------------------------
+
+# The top delivers about 23 ps at the reply pins at FF, so the raised
+# budget must show misses in that class, which has none on the tile's SDC
+sed -E 's/^(set_input_delay .* -min )0( +\$spine_inputs)$/\140\2/' constraints/wmc_tile.func.sdc > "$BUILD/tile_budget.sdc"
+if grep -q -- '-min 40 *\$spine_inputs' "$BUILD/tile_budget.sdc"; then
+    expect_fail flat_pins 'flat pins func hold at FF: spine-edge inputs, .* [1-9][0-9]* below budget' \
+        env FLAT_TILE_SDC="$BUILD/tile_budget.sdc" FLAT_SESSIONS="FF func" FLAT_TIMING_OUT="$BUILD/flat_pins" \
+        THREADS="$THREADS" tools/flat_timing.sh
+else
+    printf 'FAIL  %-20s its bad input was not made\n' flat_pins
+    failed=$((failed + 1))
+fi
+
+# --------------------------------------------------------------
 # Flat IR: the tile's VDD map 30 mV lower
 # --------------------------------------------------------------
 
