@@ -31,38 +31,49 @@ PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 # --------------------------------------------------------------
 
 def count_flavours(netlist):
-    """Logic cells of one netlist by flavour, and its tile instances."""
+    """Logic and physical cells of one netlist by flavour, and its tile instances."""
     flavours = Counter()
+    physical = Counter()
     tiles = 0
     with open(netlist) as lines:
         for line in lines:
             found = INSTANCE.match(line)
             if found:
-                if not found.group(1).startswith(PHYSICAL):
+                if found.group(1).startswith(PHYSICAL):
+                    physical[found.group(2)] += 1
+                else:
                     flavours[found.group(2)] += 1
             elif TILE_INSTANCE.match(line):
                 tiles += 1
     if not flavours:
         raise ValueError(f"{netlist} holds no ASAP7 cells")
-    return flavours, tiles
+    return flavours, physical, tiles
 
 
 def slvt_share(flavours):
     return 100.0 * flavours["SL"] / sum(flavours.values())
 
 
+# The share counts logic cells, which carry the paths. The share of all
+# standard cells, fill, decap and taps included, is given beside it.
 def check_flavours(report, tile_netlist, top_netlist):
-    tile, _ = count_flavours(tile_netlist)
-    top, tiles = count_flavours(top_netlist)
+    tile, tile_physical, _ = count_flavours(tile_netlist)
+    top, top_physical, tiles = count_flavours(top_netlist)
     if tiles != TILE_COUNT:
         raise ValueError(f"{top_netlist} holds {tiles} tiles, not {TILE_COUNT}")
     block = top + Counter({flavour: TILE_COUNT * count for flavour, count in tile.items()})
-    for label, flavours in (("tile", tile), ("spine", top)):
-        print(f"      {label:<6} {sum(flavours.values()):>8} cells  LVT {flavours['L']:>7}  RVT {flavours['R']:>7}"
-              f"  SLVT {flavours['SL']:>7}  {slvt_share(flavours):5.1f} % SLVT")
+    for label, flavours, physical, netlist in (("wmc_tile", tile, tile_physical, tile_netlist),
+                                               ("wmc_top", top, top_physical, top_netlist)):
+        every = flavours + physical
+        print(f"      {label:<8} {sum(flavours.values()):>8} cells  LVT {flavours['L']:>7}  RVT {flavours['R']:>7}"
+              f"  SLVT {flavours['SL']:>7}  {slvt_share(flavours):5.1f} % SLVT,"
+              f" {slvt_share(every):5.1f} % of {sum(every.values())} with fill and taps ({netlist})")
+    every = top + top_physical + Counter({flavour: TILE_COUNT * count
+                                          for flavour, count in (tile + tile_physical).items()})
     share = slvt_share(block)
     report.check(share <= SLVT_MAX_PCT, "SLVT share",
-                 f"{share:.1f} % of {sum(block.values())} cells in the block (limit {SLVT_MAX_PCT:.0f} %)")
+                 f"{share:.1f} % of {sum(block.values())} cells in the block (limit {SLVT_MAX_PCT:.0f} %),"
+                 f" {slvt_share(every):.1f} % of {sum(every.values())} with fill and taps")
 
 
 # --------------------------------------------------------------
