@@ -137,6 +137,13 @@ No endpoint fails in any session. The sign-off run extracts its own
 parasitics, so its figures differ from the hand-off reports by a few ps.
 Short excerpts of every report are kept in ``runs/excerpts/handoff_timing.txt``.
 
+Each flat session also compares the time that the top delivers at every tile
+pin with the tile's own budget of that mode, counted from the mean register
+clock arrival of the pin's tile at the session's corner, and writes the table
+as ``flat_pins.MODE.CORNER.txt`` beside its report. A pin below its budget
+fails the session. On the release 1.0 layouts every session has such pins,
+mostly at the SM ports, although every flat slack is positive (run r17).
+
 7 Power-virus activity
 ======================
 
