@@ -22,8 +22,9 @@ scan flop, flat across all eight tiles and for the tile alone on its final
 database. The tile alone was timed with its extracted SPEF, on a global route
 of that database with the settings of the tile's route stage
 (``estimate_parasitics -global_routing``) and on the placement estimate. The
-estimates therefore time the routed netlist, hold buffers included. Each
-session takes under 20 s.
+estimates therefore time the routed netlist, hold buffers included. The
+estimate on the routes stored in that database gave the same slack at every SI
+pin as the fresh global route. Each session takes under 20 s.
 
 2 Tile pins against their budgets
 =================================
