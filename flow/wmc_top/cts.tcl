@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] .. common constraints.tcl]
 source [file join [file dirname [info script]] .. common clock_padding.tcl]
 
 read_db $env(FLOW_INPUT).odb
+source [file join [file dirname [info script]] port_hold.tcl]
 
 # The shift enable is freed and given no budget, as in placement, so that
 # it keeps its buffer tree and the shift paths get hold repair
@@ -15,6 +16,7 @@ proc read_top_constraints {sdc} {
     read_constraints $sdc
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+    allow_flat_port_hold
 }
 read_top_constraints $env(FLOW_SDC)
 source [file join [file dirname [info script]] .. common parasitics.tcl]
@@ -45,6 +47,11 @@ pad_clock_cells $clock_cell_padding
 set clock_tree_built 1
 read_top_constraints $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# The tiles' own trees scale less than the spine's from SS to FF, so each
+# tile pin is set to straddle the spine's mean at the two corners
+source [file join [file dirname [info script]] tile_clocks.tcl]
+pad_clock_cells $clock_cell_padding
 
 # --------------------------------------------------------------
 # Repair

@@ -12,6 +12,8 @@ set clock_tree_built 1
 read_constraints $env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+source [file join [file dirname [info script]] port_hold.tcl]
+allow_flat_port_hold
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. common parasitics.tcl]
 set_dont_use $layout_dont_use_cells

@@ -95,6 +95,12 @@ set clock_max_sink_slew  55
 # share a few rails
 set clock_cell_padding   10
 
+# Delay cells ahead of each tile's clock pin, and the entry of the view's
+# clock tree path tables (slew 10 to 20 ps) that gives the tile's latency
+set tile_delay_cells      {BUFx12_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set tile_max_delay_cells  4
+set tile_view_slew_index  2
+
 # --------------------------------------------------------------
 # Repair after the tree and after global routing
 # --------------------------------------------------------------
@@ -102,6 +108,12 @@ set clock_cell_padding   10
 set cts_setup_margin     10
 set hold_margin          3
 set estimate_hold_margin -0.5
+
+# Flat, the tiles' registers pull the mean clock arrival about 7 ps ahead
+# of the spine's at FF (cts_tile_clocks.rpt), and the cache reply inputs
+# read 11.2 ps worse flat than in the top's own timing, so the inputs
+# whose hold budget counts from the mean are repaired that much further
+set port_hold_allowance  12
 set route_setup_margin   5
 
 # --------------------------------------------------------------
