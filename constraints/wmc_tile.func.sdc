@@ -44,40 +44,52 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # SM request and return ports
-# 380 ps at the die edge plus 20 ps for the top's port buffer and its
-# few microns of wire to the tile pin
-set sm_inputs  [get_ports {sm_req_valid sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
+# Each budget is the time that the top delivers at the tile pins, flat at
+# SS and FF (Specification, section 10.6), with 5 ps kept for setup and
+# 8 to 10 ps for hold. sm_req_valid comes earliest of the SM inputs and
+# has the longest path behind its pin.
+set sm_inputs  [get_ports {sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
+set sm_valid   [get_ports sm_req_valid]
 set sm_outputs [get_ports {sm_req_ready sm_rsp_*}]
-# Hold at the SM inputs keeps 10 ps in the tile: timed flat across the
-# hierarchy these paths read 4 ps worse than through the tile's view
-set_input_delay  {*}$outside -max 400 $sm_inputs
-set_input_delay  {*}$outside -min -10 $sm_inputs
-set_output_delay {*}$outside -max 400 $sm_outputs
-set_output_delay {*}$outside -min 0   $sm_outputs
+set_input_delay  {*}$outside -max 490 $sm_inputs
+set_input_delay  {*}$outside -max 480 $sm_valid
+set_input_delay  {*}$outside -min -25 [list {*}$sm_inputs {*}$sm_valid]
+set_output_delay {*}$outside -max 500 $sm_outputs
+set_output_delay {*}$outside -min -10 $sm_outputs
 
 # Spine inputs: reset, enable, credits and replies
 # Every spine-edge signal runs flop to flop. A reply is written straight
-# into its buffer entry, so the tile keeps 315 ps behind its pin for the
-# write decode, and the spine 600 ps for its flop and the reply bus.
+# into its buffer entry behind a write decode, and the spine's reply bus
+# reaches the tile pins between 24 ps after the mean at FF and 700 ps at
+# SS. The valid bits leave their spine registers ahead of the bus and
+# reach the pins by 482 ps at SS, and their write decode ends at the
+# buffer's clock gates. The reset comes through the top's reset tree.
 set spine_inputs [get_ports {rst_n enable issue*_credit reply*}]
-set_input_delay {*}$outside -max 600 $spine_inputs
-set_input_delay {*}$outside -min 0   $spine_inputs
+set_input_delay {*}$outside -max 620 [get_ports {enable issue*_credit}]
+set_input_delay {*}$outside -max 720 [get_ports {reply*_data* reply*_tag* reply*_sector*}]
+set_input_delay {*}$outside -max 495 [get_ports reply*_valid]
+set_input_delay {*}$outside -max 720 [get_ports rst_n]
+set_input_delay {*}$outside -min 15  $spine_inputs
 
 # Spine outputs: issue requests, events and busy
-# The tile keeps 250 ps from its clock to the pin, the spine the rest
-set spine_outputs [get_ports {issue*_valid issue*_line* issue*_sectors* issue*_write issue*_tag* event_* busy}]
-set_output_delay {*}$outside -max 665 $spine_outputs
-set_output_delay {*}$outside -min 0   $spine_outputs
+# The issue outputs are captured beside the tile by spine registers whose
+# clock comes up to 37 ps after the tile's mean at FF, so they must hold
+# that long and 8 ps more. Events and busy must hold 15 ps.
+set issue_outputs [get_ports {issue*_valid issue*_line* issue*_sectors* issue*_write issue*_tag*}]
+set spine_outputs [get_ports {event_* busy}]
+set_output_delay {*}$outside -max 665 [list {*}$issue_outputs {*}$spine_outputs]
+set_output_delay {*}$outside -min -45 $issue_outputs
+set_output_delay {*}$outside -min -15 $spine_outputs
 
 # Scan ports
 # scan_en is held at 0 in this mode and only reaches the flops through
-# its buffer tree, so it keeps the 400 ps of the SM ports. Chain ends are
-# timed as spine ports.
+# its buffer tree, so it keeps the 400 ps of the first SM budget. Chain
+# ends are timed as spine ports, at the times the top delivers.
 set_input_delay  {*}$outside -max 400 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set scan_ports_in  [get_ports scan_in*]
 set scan_ports_out [get_ports scan_out*]
-set_input_delay  {*}$outside -max 600 $scan_ports_in
+set_input_delay  {*}$outside -max 720 $scan_ports_in
 set_input_delay  {*}$outside -min 0   $scan_ports_in
-set_output_delay {*}$outside -max 665 $scan_ports_out
+set_output_delay {*}$outside -max 720 $scan_ports_out
 set_output_delay {*}$outside -min 0   $scan_ports_out

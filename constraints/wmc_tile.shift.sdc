@@ -38,11 +38,17 @@ set_load 5 [all_outputs]
 # Port budgets
 # --------------------------------------------------------------
 
-# Every port gets a fifth of the shift period
+# The top gives its SM, cache and scan ports 3 ns of the 10 ns shift
+# period, and reaches the tile pins up to 3.3 ns after the mean, so every
+# port takes 3.4 ns. Hold follows the functional budgets.
 set outside [at_mean_arrival clk]
 set inputs  [delete_from_list [all_inputs] [get_ports clk]]
 set outputs [all_outputs]
-set_input_delay  {*}$outside -max 2000 $inputs
+set_input_delay  {*}$outside -max 3400 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
-set_output_delay {*}$outside -max 2000 $outputs
+set_input_delay  {*}$outside -min -25  [get_ports {sm_req_valid sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
+set_output_delay {*}$outside -max 3400 $outputs
 set_output_delay {*}$outside -min 0    $outputs
+set_output_delay {*}$outside -min -10  [get_ports {sm_req_ready sm_rsp_*}]
+set_output_delay {*}$outside -min -15  [get_ports {event_* busy}]
+set_output_delay {*}$outside -min -45  [get_ports {issue*_valid issue*_line* issue*_sectors* issue*_write issue*_tag*}]

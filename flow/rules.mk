@@ -150,7 +150,8 @@ $(TILE)-gds: $(TILE_BUILD)/$(TILE).gds
 
 TILE_VIEWS_FROM ?= $(TILE_BUILD)/7_final
 
-$(TILE_BUILD)/digests/views: $(TILE_VIEWS_FROM).odb $(TILE_SDC) $(TILE_FLOW)/views.tcl $(FLOW_COMMON) FORCE
+$(TILE_BUILD)/digests/views: $(TILE_VIEWS_FROM).odb $(TILE_SDC) $(TILE_FLOW)/views.tcl $(TILE_FLOW)/view_budgets.tcl \
+        $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(TILE_VIEWS_FROM))
 
 $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_ss.lib: $(TILE_BUILD)/digests/views

@@ -57,66 +57,80 @@ sdc  = ["constraints/wmc_tile.shift.sdc"]
 # The first entry that matches binds, so the credit inputs come before
 # the issue outputs. The Specification, section 8, derives each budget.
 [[timing.port]]
+name      = "sm_req_valid"
+modes     = ["func"]
+input_ns  = [-0.025, 0.48]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
 name      = "sm*"
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns  = [-0.025, 0.49]
+output_ns = [-0.010, 0.50]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "issue*_credit"
 modes     = ["func"]
-input_ns  = [0.0, 0.60]
+input_ns  = [0.015, 0.62]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "issue*"
 modes     = ["func"]
-output_ns = [0.0, 0.665]
+output_ns = [-0.045, 0.665]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "reply*_valid"
+modes     = ["func"]
+input_ns  = [0.015, 0.495]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "reply*"
 modes     = ["func"]
-input_ns  = [0.0, 0.60]
+input_ns  = [0.015, 0.72]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "enable"
 modes     = ["func"]
-input_ns  = [0.0, 0.60]
+input_ns  = [0.015, 0.62]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.60]
+input_ns  = [0.015, 0.72]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "event_*"
 modes     = ["func"]
-output_ns = [0.0, 0.665]
+output_ns = [-0.015, 0.665]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "busy"
 modes     = ["func"]
-output_ns = [0.0, 0.665]
+output_ns = [-0.015, 0.665]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.665]
+output_ns = [0.0, 0.72]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
@@ -130,16 +144,16 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "scan*"
 modes     = ["func"]
-input_ns  = [0.0, 0.60]
+input_ns  = [0.0, 0.72]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
-# Shift at 10 ns gives every port a fifth of the period
+# Shift at 10 ns gives every port 3.4 ns, as the top delivers
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 

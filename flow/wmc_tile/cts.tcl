@@ -42,7 +42,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $estimate_hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 
 detailed_placement

@@ -39,7 +39,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $estimate_hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 
 global_route -start_incremental
@@ -74,6 +74,21 @@ check_placement -verbose -report_file_name $reports/route_placement.rpt
 # --------------------------------------------------------------
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# --------------------------------------------------------------
+# Hold on extracted wires
+# --------------------------------------------------------------
+
+# Where the router can repair a routed layout, the last hold margin is
+# repaired on extraction, and fill and routing are redone around it
+if {[info exists env(FLOW_HOOKS)]} {
+    remove_fillers
+    source [file join $env(FLOW_HOOKS) route.tcl]
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose -report_file_name $reports/route_placement.rpt
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/antenna.rpt
 
 write_db $env(FLOW_OUTPUT).odb

@@ -88,12 +88,15 @@ set clock_cell_padding   10
 # Repair after the tree and after global routing
 # --------------------------------------------------------------
 
-# Hold inside the tile reads 4 to 6 ps worse when the top is timed flat
-# than alone, and extraction takes about 4 ps off the estimate, so the
-# tile keeps 15 ps over the SDC's hold uncertainty.
 set cts_setup_margin     10
-set hold_margin          15
 set route_setup_margin   5
+
+# Estimates repair only real hold misses, and the routed tile takes the
+# last 3 ps on extraction. Timed flat, no scan input of any tile read
+# more than 0.03 ps worse than alone (r17), and the ports carry their own
+# margins in their budgets.
+set estimate_hold_margin -0.5
+set hold_margin          3
 
 # --------------------------------------------------------------
 # Routing

@@ -39,6 +39,12 @@ global_route -congestion_report_file $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design
+
+# Hold is repaired ahead of setup as well, because setup repair that
+# leaves a hold miss behind is taken back whole
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $estimate_hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $estimate_hold_margin
