@@ -110,3 +110,84 @@ so each led to the fix shown.
 |      | against a cache buffer already in  |          |      | returns within DRAIN_CYCLES of the     |                            |
 |      | use.                               |          |      | request.                               |                            |
 +------+------------------------------------+----------+------+----------------------------------------+----------------------------+
+
+3 Review of the boundary budgets
+================================
+
+The port budgets of the tile were derived again for release 1.1 from the
+times that the top delivers (Specification, section 10.6). The changed plan
+was reviewed by one reviewer who had only the requirements and the changed
+sections. The cases in the next table were worked through it, with the
+answer that the design and the runs give to each.
+
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| ID     | Failing case                         | Severity | Held   | Fix, or reason for none                          | Covered by               |
++========+======================================+==========+========+==================================================+==========================+
+| R11-1  | The hold budgets come from a top     | high     | partly | The budgets are taken from the 1.1 top with      | r18, flat pin report     |
+|        | that the same release changes        |          |        | every change in place (r18). Two top builds with |                          |
+|        | (estimates with the extraction       |          |        | the same tile budgets moved the earliest FF      |                          |
+|        | rules, tile clock delay cells, hold  |          |        | times by at most 4.8 ps (SM inputs -16.4 and     |                          |
+|        | repair on extraction), and a rebuild |          |        | -11.6 ps, replies 28.3 and 25.9 ps, issue        |                          |
+|        | of the top can move the earliest     |          |        | outputs -32.4 and -32.2 ps). Flat timing reports |                          |
+|        | times past them.                     |          |        | every tile pin against its budget in each make   |                          |
+|        |                                      |          |        | signoff and fails on a negative margin.          |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-2  | The 15 ps scan-link margin is        | high     | partly | The last hold margin is now repaired on          | r17, r18 flat shift      |
+|        | dropped on a measurement of the      |          |        | extraction at each level, so the estimate's tail | hold, sign-off slack     |
+|        | tiles' own scan inputs at FF on the  |          |        | needs no margin. Links across the tile edge and  |                          |
+|        | 1.0 layouts, which leaves out the    |          |        | the spine's links are timed flat in the shift    |                          |
+|        | spine's links, the links across the  |          |        | mode at FF, and sign-off times hold in both      |                          |
+|        | tile edge, SS and the 1.1 layouts.   |          |        | modes at SS, TT and FF. The measurement of the   |                          |
+|        |                                      |          |        | tiles' scan inputs was not repeated on the 1.1   |                          |
+|        |                                      |          |        | layouts.                                         |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-3  | The SLVT share was measured with     | medium   | partly | The share is reported for each level's final     | r18, check_targets       |
+|        | 69,262 hold buffers in the count,    |          |        | netlist by the target check in make signoff.     |                          |
+|        | the delay cells exist in SLVT, and a |          |        | Every delay cell that hold repair chose in r18   |                          |
+|        | Vt swap after the last hold repair   |          |        | is RVT. Hold is timed after the last repair by   |                          |
+|        | could take hold.                     |          |        | sign-off and by flat timing.                     |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-4  | The spine's scan links are repaired  | high     | partly | With the rules loaded the estimates came within  | r18                      |
+|        | on an estimate that read the clock   |          |        | 6 ps of extraction at every register clock, and  |                          |
+|        | tree 58 to 88 ps late, and with the  |          |        | the last 3 ps are repaired on extraction. That   |                          |
+|        | rules loaded the data-path tail      |          |        | routed repair added 5 buffers in the top and 16  |                          |
+|        | stays uncalibrated, so a link read   |          |        | in the tile in r18, against 1,054 and 671 in the |                          |
+|        | at -0.4 ps can miss once extracted.  |          |        | tree stage.                                      |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-5  | Only the slow view carries the       | high     | yes    | Not changed in this release. A fast view with    | r18, flat pin report     |
+|        | budgets, so the top is repaired for  |          |        | the hold budgets took the top from 1,063 to      |                          |
+|        | hold against what the tile           |          |        | 3,617 hold buffers in one build (attempt E13).   |                          |
+|        | tolerates, and a later tile that     |          |        | Flat timing, with every tile pin against its     |                          |
+|        | still meets its budgets can fail     |          |        | budget, runs in every make signoff and fails on  |                          |
+|        | flat.                                |          |        | such a tile.                                     |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-6  | A 35 ps setup floor cannot cover the | medium   | no     | The 60 ps moves came from builds whose slow view | r18, sign-off slack of   |
+|        | 60 ps that the delivered times moved |          |        | still held the tile's slack. With the budgets in | the top                  |
+|        | between builds.                      |          |        | the slow view the top is repaired against them,  |                          |
+|        |                                      |          |        | and a later delivered time shows as a setup miss |                          |
+|        |                                      |          |        | in the top's own timing.                         |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-7  | The text says that the tiles         | medium   | yes    | Section 10.6 now gives the window as measured    | r18                      |
+|        | straddle the spine's mean at both    |          |        | and says that the tiles come early at FF. Each   |                          |
+|        | corners, but every tile is early at  |          |        | hold margin of the table was checked against the |                          |
+|        | FF, and the hold floor is smaller    |          |        | window and the repair margin.                    |                          |
+|        | than the window plus the repair      |          |        |                                                  |                          |
+|        | margin.                              |          |        |                                                  |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-8  | Section 10.6 uses two references for | medium   | partly | The top's budgets count from its own registers,  | r18 flat timing          |
+|        | the top's port budgets, and the 12   |          |        | as sign-off measures them, and flat timing       |                          |
+|        | ps hold allowance of the cache       |          |        | counts from the block's mean. The allowance      |                          |
+|        | inputs has no setup counterpart at   |          |        | covers the measured gap at FF. Flat setup at SS  |                          |
+|        | SS.                                  |          |        | is timed in every make signoff.                  |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-9  | IR fixes after the last hold repair  | high     | no     | The grid, straps and clock-cell padding are      | sign-off on r18          |
+|        | can move clock arrival and take the  |          |        | built before placement and are unchanged in this |                          |
+|        | 3 ps margin.                         |          |        | release. Sign-off times and analyses IR on the   |                          |
+|        |                                      |          |        | same final database.                             |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| R11-10 | The hold side of the top's port      | medium   | yes    | The top's SM, cache and scan ports hold from the | integration              |
+|        | budgets is not stated, and a         |          |        | mean with a minimum delay of 0 ps, which section |                          |
+|        | chip-level shortfall at the abutting |          |        | 10.6 now states. Chip integration must deliver   |                          |
+|        | SM ports would not show at block     |          |        | it.                                              |                          |
+|        | level.                               |          |        |                                                  |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+

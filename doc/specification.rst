@@ -567,39 +567,74 @@ is the longest single-cycle loop. LVT is the base flavour, SLVT is limited to
 
 The top's budgets are 380 ps on the SM ports, 470 ps on the cache ports and
 2.5 ns on the register port, in and out, against the mean clock arrival at the
-port registers. The SM ports connect straight to tile pins, so the tile's SM
-budget is the top's 380 ps plus the top wire from the die edge to the tile pin.
-That wire is a few microns long, because the tile pins lie straight under the
-die pins, and 20 ps is allowed for it and the top's port buffer. Each SM port
-has its buffer in a strip of rows between the core edge and its row of tiles
-(section 11), straight across from its die pin and its tile pin.
+port registers. For hold every port of the top counts from that mean with a
+minimum delay of 0 ps. In the shift mode the top gives its SM, cache and scan ports
+3 ns of the 10 ns period.
 
-For hold the tile takes its SM inputs as arriving 10 ps before the mean clock
-arrival, not at it. Timed flat across the hierarchy, these paths read about
-4 ps worse than through the tile's timing view, since the view cannot carry the
-derates on the top's part of the clock latency; the 10 ps that the tile
-repairs cover that difference.
+The tile's budgets count from the mean clock arrival at the tile's own
+registers, and are taken from the times that the top delivers at the tile
+pins. These times come from flat timing of the top with its eight tiles,
+which reports, at every tile pin, the latest arrival at SS and the earliest at
+FF against that tile's mean, and for an output the time that the top takes
+after the pin. A setup budget is never earlier than the latest delivered time,
+and a hold budget never later than the earliest, so that a budget the top
+misses shows as a negative margin in that report. The tile's slow timing view
+is written with each port's slack taken out of its arcs, so the top is
+repaired against the budgets and not against the tile's slack behind them.
 
-Every signal between a tile and the spine is registered at both ends. On its
-outputs the tile keeps 250 ps, from its clock to the output pin, and the spine
-has the remaining 943 - 28 - 250 = 665 ps. On its inputs the tile keeps 315 ps,
-because a reply is written straight into its buffer entry behind a write
-decode, and the spine has 600 ps. The spine's longest such path is the reply
-bus from the east-end register to tiles 0 and 4, which crosses most of the die
-width with no logic. The issue signals end in the spine input register beside
-the tile, and the long path from there through the buffer and arbiter to the
-cache port register lies inside the spine. Global routing and placed timing of
-the top check the split. The budgets are listed in the next table.
+The SM inputs run straight from the top's port buffers into the tiles. Their
+budget holds the top's 380 ps, the port buffer, the short wire to the tile pin
+and the difference between the two means. The reply bus crosses most of the
+die width with no logic, from the east-end registers to tiles 0 and 4, and
+its valid bits leave their registers ahead of the bus. The issue outputs end
+in spine registers beside the tile whose clock comes later than the tile's
+mean at FF, so the tile holds them for 45 ps. The budgets of the functional
+mode are listed in the next table, with the delivered times of run r18 (ps).
 
-=================================  ==========  ==========
-Boundary                           Input ps    Output ps
-=================================  ==========  ==========
-top, SM ports                      380         380
-top, cache ports                   470         470
-top, register port                 2500        2500
-tile, SM ports                     400         400
-tile, spine edge                   600         665
-=================================  ==========  ==========
+=======================  ===========  ======  ======  ==========  ======  ======
+Tile pins                Latest, SS   Setup   Margin  Earliest,   Hold    Margin
+                                      budget          FF          budget
+=======================  ===========  ======  ======  ==========  ======  ======
+SM inputs                452.0        490     38.0    -11.6       -25     13.4
+sm_req_valid             443.1        480     36.9    -10.5       -25     14.5
+replies (data, tag)      629.4        720     90.6    25.9        15      10.9
+reply valid bits         387.0        495     108.0   39.1        15      24.1
+credits and enable       499.2        620     120.8   29.4        15      14.4
+reset                    553.2        720     166.8   93.7        15      78.7
+scan inputs              637.3        720     82.7    18.5        0       18.5
+SM outputs               441.3        500     58.7    4.6         -10     14.6
+issue outputs            559.4        665     105.6   -32.2       -45     12.8
+events and busy          516.2        665     148.8   -2.5        -15     12.5
+scan outputs             657.7        720     62.3    61.8        0       61.8
+=======================  ===========  ======  ======  ==========  ======  ======
+
+The setup margins keep at least 35 ps, because the top's delivered times moved
+by up to 60 ps between builds of the top while the tile stayed the same. The
+hold margins keep at least 10 ps, which covers the tile clock pins' own
+placement between the corners (below) and the hold margin of the top's
+repair. In the shift mode every tile port takes 3.4 ns for setup, since the
+top delivers up to 3.28 ns, and hold keeps the functional budgets.
+
+The tiles' clock trees scale less than the spine's from SS to FF, by about
+16 ps of the tile's own 211 ps, so a tree balanced at SS leaves the tiles'
+registers early at FF. After the tree is built, each tile clock pin takes a
+delay cell where the timer finds that it brings the larger of the tile's two
+offsets from the spine's mean closer to zero. The tiles then still come
+early at FF. The window of the tiles' mean arrival against the spine's mean
+is listed in the next table.
+
+=====================  ==============  ==============
+Corner                 Earliest tile   Latest tile
+=====================  ==============  ==============
+SS                     -5.4 ps         +12.8 ps
+FF                     -10.4 ps        -2.5 ps
+=====================  ==============  ==============
+
+Flat, the tiles' registers pull the mean clock arrival of the block up to
+10 ps ahead of the spine's at FF. The top's own timing counts its mean over
+the spine alone, so the cache and scan inputs, whose hold budgets count from
+the mean, are repaired with 12 ps of hold beyond the budget, the difference
+measured flat on these inputs.
 
 11 Floorplan
 ============
@@ -664,7 +699,7 @@ stage valid flags of ``wmc_sort`` are now a packed vector, and the
 synthesized netlist is unchanged. The other misses of the pass (the SM ports'
 buffers, the tile's routed utilization and the flat hold of the SM inputs)
 were met by the outline above and by the tile's SM-input hold budget
-(section 10.6). From freeze on, the outline in the table above is fixed, and
+(section 10.6, since revised). From freeze on, the outline in the table above is fixed, and
 an RTL change needs a reason from a report, a review finding or a failing
 test, named with the change.
 

@@ -49,7 +49,7 @@ read_top_constraints $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # The tiles' own trees scale less than the spine's from SS to FF, so each
-# tile pin is set to straddle the spine's mean at the two corners
+# tile pin is brought closer to the spine's mean at the two corners
 source [file join [file dirname [info script]] tile_clocks.tcl]
 pad_clock_cells $clock_cell_padding
 
