@@ -20,6 +20,7 @@ SYNTH_COMMAND  = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL    := laypnr
 LAYOUT_COMMAND  = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 LAYOUT_HOOKS   := tools/hooks
+HANDOFF_TIMING_COMMAND = tools/handoff_timing.sh
 
 # --------------------------------------------------------------
 # Simulation
