@@ -337,54 +337,94 @@ $(TOP)-views: $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/$(TOP)_ss.lib $(TOP_BUILD)/$(
 # Hand-off
 # --------------------------------------------------------------
 
-# GDS, abstract, a timing view and SPEF for each corner, netlist, the SDC
-# of each mode and the power-virus SAIF, for each level in one folder, and
-# the timing reports of both levels and of the flat block. The SAIF comes by
-# net and, for OpenROAD's reader, by pin of one tile or of the top.
+# GDS, abstract, a timing view and SPEF for each corner, netlist, a
+# stand-alone SDC for each mode and corner and the power-virus SAIF, for
+# each level in one folder, and the timing reports of both levels and of
+# the flat block. The SAIF comes by net and, for OpenROAD's reader, by pin
+# of one tile or of the top.
 HANDOFF         := build/handoff
+HANDOFF_WORK    := build/handoff_work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 ACTIVITY_BUILD  := build/activity
 
+# Sign-off runs that the hand-off timing is compared with, one folder a
+# level, by default those of make signoff
+HANDOFF_SIGNOFF_TILE ?= build/signoff/$(TILE)
+HANDOFF_SIGNOFF_TOP  ?= build/signoff/$(TOP)
+
+# Parasitics and stand-alone constraints are written by OpenROAD, the
+# sign-off's own timer, so that its extraction and its choice of the
+# register that port budgets count from are reproduced exactly.
+HANDOFF_TIMER = openroad -exit -no_splash -threads $(THREADS)
+
+# Run one hand-off step into its log in the work folder, and show the end
+# of the log on a failure
+define handoff_step
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff $(1) $(2)"
+	@$(3) > $(HANDOFF_WORK)/$(1).$(2).log 2>&1 || { tail -25 $(HANDOFF_WORK)/$(1).$(2).log; exit 1; }
+endef
+
 # ASAP7 has one extraction rule set, so every corner's SPEF holds the same
-# extracted RC, and the corners differ in their Liberty alone. The tile's
-# are those its views were written from, the top's its final extraction.
-define handoff_level
+# extracted RC, and the corners differ in their Liberty alone. The SDC of
+# each mode and corner holds its port delays as numbers against the clock.
+define handoff_views
 	@mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/$(1).gds $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	cp $(2)/7_final.v $(HANDOFF)/$(1)/$(1).v
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(subst CORNER,$(corner),$(3)) $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
-	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) $(HANDOFF)/$(1)/
+	$(call handoff_step,$(1),spef,HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LAYOUT=$(2) \
+	    $(HANDOFF_TIMER) scripts/handoff_spef.tcl)
+	$(foreach corner,$(filter-out ss,$(HANDOFF_CORNERS)),cp $(HANDOFF)/$(1)/$(1)_ss.spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+	$(call handoff_step,$(1),$(mode).$(corner).sdc,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(mode) \
+	    HANDOFF_CORNER=$(shell echo $(corner) | tr a-z A-Z) HANDOFF_FOLDER=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LAYOUT=$(2) \
+	    $(HANDOFF_TIMER) scripts/handoff_sdc.tcl)))
+endef
+
+define handoff_activity
 	cp $(ACTIVITY_BUILD)/wmc_top.saif $(HANDOFF)/$(1)/$(1).saif
 	head -3 $(ACTIVITY_BUILD)/wmc_top.saif | sed 's|^// ||' > $(HANDOFF)/$(1)/$(1).saif.txt
-	echo "Scope of $(1) in the SAIF: $(4)" >> $(HANDOFF)/$(1)/$(1).saif.txt
+	echo "Scope of $(1) in the SAIF: $(3)" >> $(HANDOFF)/$(1)/$(1).saif.txt
 	python3 scripts/saif_pins.py --saif $(ACTIVITY_BUILD)/wmc_top.saif --netlist $(2)/7_final.v --module $(1) \
-	    --scope $(5) --out $(HANDOFF)/$(1)/$(1).pins.saif
+	    --scope $(4) --out $(HANDOFF)/$(1)/$(1).pins.saif
 endef
 
 $(ACTIVITY_BUILD)/wmc_top.saif: $(TILE_BUILD)/7_final.v $(TOP_BUILD)/7_final.v tb/wmc_activity.cpp \
         scripts/cell_models.py scripts/saif_window.py signoff/wmc_top.toml $(ACTIVITY_COMMAND) $(wildcard tb/*.sv)
 	THREADS=$(THREADS) ACTIVITY_OUT=$(ACTIVITY_BUILD) $(ACTIVITY_COMMAND)
 
-# Setup at SS and hold at FF in every mode, each a session of its own
-HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(mode).SS $(mode).FF)
+# Setup and hold at every corner in every mode, one session a level, mode
+# and corner, each reading only the level's hand-off files, then the worst
+# slacks against those of the sign-off runs
+define handoff_timing
+	status=0; \
+	HANDOFF_FOLDER=$(HANDOFF) THREADS=$(THREADS) $(HANDOFF_TIMING_COMMAND) || status=1; \
+	python3 scripts/handoff_compare.py --timing $(HANDOFF)/timing \
+	    --signoff $(TILE)=$(HANDOFF_SIGNOFF_TILE) --signoff $(TOP)=$(HANDOFF_SIGNOFF_TOP) \
+	    --out $(HANDOFF)/timing/signoff_compare.txt || status=1; \
+	$(1) \
+	exit $$status
+endef
+
+.PHONY: handoff-timing
 
 handoff: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(ACTIVITY_BUILD)/wmc_top.saif
-	rm -rf $(HANDOFF)
-	$(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_BUILD)/$(TILE)_CORNER.spef,TOP/wmc_tb/dut/u_tile_0 to TOP/wmc_tb/dut/u_tile_7,TOP/wmc_tb/dut/u_tile_0)
-	$(call handoff_level,$(TOP),$(TOP_BUILD),$(TOP_BUILD)/7_final.spef,TOP/wmc_tb/dut,TOP/wmc_tb/dut)
-	@mkdir -p $(HANDOFF)/timing
-	status=0; \
-	for level in $(TILE) $(TOP); do \
-	    for session in $(HANDOFF_SESSIONS); do \
-	        HANDOFF_LEVEL=$$level HANDOFF_MODE=$${session%.*} HANDOFF_CORNER=$${session#*.} HANDOFF_FOLDER=$(HANDOFF) \
-	            $(LAYOUT_COMMAND) scripts/handoff_timing.tcl > $(HANDOFF)/timing/$$level.$$session.log 2>&1 || status=1; \
-	        tail -1 $(HANDOFF)/timing/$$level.$$session.log; \
-	    done; \
-	done; \
-	FLAT_TIMING_OUT=$(HANDOFF)/timing/flat_logs FLAT_REPORTS=$(HANDOFF)/timing THREADS=$(THREADS) \
-	    tools/flat_timing.sh || status=1; \
-	exit $$status
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(call handoff_views,$(TILE),$(TILE_BUILD))
+	$(call handoff_views,$(TOP),$(TOP_BUILD))
+	$(call handoff_activity,$(TILE),$(TILE_BUILD),TOP/wmc_tb/dut/u_tile_0 to TOP/wmc_tb/dut/u_tile_7,TOP/wmc_tb/dut/u_tile_0)
+	$(call handoff_activity,$(TOP),$(TOP_BUILD),TOP/wmc_tb/dut,TOP/wmc_tb/dut)
+	$(call handoff_timing,FLAT_TIMING_OUT=$(HANDOFF)/timing/flat_logs FLAT_REPORTS=$(HANDOFF)/timing \
+	    THREADS=$(THREADS) tools/flat_timing.sh || status=1;)
+
+# The views, constraints and timing of the hand-off without the SAIF, whose
+# workload run takes the longest
+handoff-timing: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(call handoff_views,$(TILE),$(TILE_BUILD))
+	$(call handoff_views,$(TOP),$(TOP_BUILD))
+	$(call handoff_timing)
 
 $(TOP)-check: $(TOP_BUILD)/4_place.odb
 	python3 scripts/check_floorplan.py $(TOP) $(TOP_BUILD)/4_place.def --lef $(TOP_MACRO_LEFS)

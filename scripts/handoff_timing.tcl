@@ -17,8 +17,8 @@ set folder  $::env(HANDOFF_FOLDER)
 set view    [string tolower $corner]
 set netlist [require $folder/$level/$level.v]
 set spef    [require $folder/$level/${level}_$view.spef]
-set sdc     [require $folder/$level/$level.$mode.sdc]
-set report  $folder/timing/$level.$mode.$corner.rpt
+set sdc     [require $folder/$level/$level.$mode.$view.sdc]
+set reports $folder/timing/$level.$mode.$corner
 
 # --------------------------------------------------------------
 # Libraries of the corner, the tile's view at the top
@@ -46,24 +46,33 @@ read_verilog $netlist
 link_design $level
 read_spef $spef
 
-# The port budgets count from the mean register clock arrival, which the
-# SDC measures only once the tree is marked as built
-set ::clock_tree_built 1
+# The hand-off SDC stands alone, with its port delays against the ideal
+# clock edge of this corner, so the tree only needs to be propagated
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The checks that the sign-off times besides setup and hold
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # --------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------
 
-# Setup at SS and hold at FF
-set check [expr {$corner eq "SS" ? "max" : "min"}]
-set label [expr {$corner eq "SS" ? "setup" : "hold"}]
-
-set slack [sta::worst_slack_cmd $check]
-set violators [sta::endpoint_violation_count $check]
-set summary [format "%s %s %s at %s: worst slack %.1f ps, %d failing endpoints" \
-    $level $mode $label $corner [sta::time_sta_ui $slack] $violators]
-write_timing_report $report "$level $mode $label at $corner: netlist $netlist, SPEF $spef, SDC $sdc" $check $summary
-puts $summary
+# Setup and hold at every corner, each in a report of its own. The last
+# line holds both worst slacks to a thousandth of a ps for the comparison
+# with the sign-off.
+set worst {}
+foreach check {max min} label {setup hold} {
+    set slack [sta::worst_slack_cmd $check]
+    set violators [sta::endpoint_violation_count $check]
+    set summary [format "%s %s %s at %s: worst slack %.1f ps, %d failing endpoints" \
+        $level $mode $label $corner [sta::time_sta_ui $slack] $violators]
+    write_timing_report $reports.$label.rpt "$level $mode $label at $corner: netlist $netlist, SPEF $spef, SDC $sdc" \
+        $check $summary
+    puts $summary
+    lappend worst $label [format %.3f [sta::time_sta_ui $slack]]
+}
+puts "handoff slack $level $mode $corner $worst"
 exit 0
