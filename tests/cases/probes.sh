@@ -145,6 +145,40 @@ made flat_timing "$BUILD/top_heavy.spef" && \
         FLAT_SESSIONS="SS func" FLAT_TIMING_OUT="$BUILD/flat_timing" THREADS="$THREADS" tools/flat_timing.sh
 
 # --------------------------------------------------------------
+# Hand-off timing: one input delay of the tile's SS SDC 5 ps later
+# --------------------------------------------------------------
+
+# The input that starts the worst setup path of the tile's functional
+# session at SS gets 5 ps more -max delay, in a copy of the hand-off
+# folder whose other files are links to those of make handoff. The sign-off
+# runs are those of make signoff unless PROBE_SIGNOFF names other folders.
+signoff=${PROBE_SIGNOFF:-build/signoff}
+copy=$BUILD/handoff
+mkdir -p "$copy/wmc_tile" "$copy/timing"
+for file in build/handoff/wmc_tile/*; do
+    ln -s "$PWD/$file" "$copy/wmc_tile/"
+done
+rm -f "$copy/wmc_tile/wmc_tile.func.ss.sdc"
+cp build/handoff/timing/*.log "$copy/timing/" 2>/dev/null
+python3 - build/handoff/timing/wmc_tile.func.SS.setup.rpt build/handoff/wmc_tile/wmc_tile.func.ss.sdc \
+    "$copy/wmc_tile/wmc_tile.func.ss.sdc" <<'PYTHON'
+import re, sys
+start = re.search(r"^Startpoint: (\S+) \(input port", open(sys.argv[1]).read(), re.M)
+if start:
+    port = re.escape(start.group(1))
+    later = lambda found: f"{found.group(1)}{float(found.group(2)) + 5:.6f}{found.group(3)}"
+    text, changed = re.subn(r"^(set_input_delay )(-?[0-9.]+)( -max .*\[get_ports \{" + port + r"\}\])$", later,
+                            open(sys.argv[2]).read(), flags=re.M)
+    if changed == 1:
+        open(sys.argv[3], "w").write(text)
+PYTHON
+made handoff_timing "$copy/wmc_tile/wmc_tile.func.ss.sdc" && \
+    expect_fail handoff_timing '^wmc_tile +func +SS +setup .*MISS$' env HANDOFF_FOLDER="$copy" \
+        HANDOFF_SESSIONS="wmc_tile func SS" THREADS="$THREADS" sh -c "tools/handoff_timing.sh && \
+        python3 scripts/handoff_compare.py --timing $copy/timing --signoff wmc_tile=$signoff/wmc_tile \
+        --signoff wmc_top=$signoff/wmc_top"
+
+# --------------------------------------------------------------
 # Flat IR: the tile's VDD map 30 mV lower
 # --------------------------------------------------------------
 
