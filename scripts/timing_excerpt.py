@@ -11,7 +11,7 @@ report without a summary or without paths stops the script."""
 import re
 import sys
 
-SUMMARY = re.compile(r"^(\S+ \S+ (setup|hold) at (SS|FF): worst slack .*)$", re.M)
+SUMMARY = re.compile(r"^(\S+ \S+ (setup|hold) at (SS|TT|FF): worst slack .*)$", re.M)
 
 
 def excerpt(path):
