@@ -19,36 +19,68 @@ folder a level (``wmc_tile/``, ``wmc_top/``), and the timing reports into
 ``build/handoff/timing/``. Every file of a level folder is named after the
 level (``NAME``) and listed in the next table.
 
-=====================  ==========================================  ==============================================
-File                   Contents                                    Made by
-=====================  ==========================================  ==============================================
-``NAME.gds``           layout, standard cells merged, and at the   ``scripts/merge_gds.py``,
-                       top the tile merged into every instance     ``scripts/merge_top_gds.py`` (KLayout)
-``NAME.lef``           abstract: pins, supply pins, obstructions   ``flow/NAME/views.tcl`` at SS
-``NAME_ss.lib``        timing view at SS, 0.63 V, 100 C            ``flow/NAME/views.tcl``, one corner a session
-``NAME_tt.lib``        timing view at TT                           as above
-``NAME_ff.lib``        timing view at FF                           as above
-``NAME.v``             final netlist, with scan and clock tree     ``finish.tcl`` of the level
-``NAME_ss.spef``       extracted parasitics for the SS session     tile: ``views.tcl``, top: ``finish.tcl``
-``NAME_tt.spef``       as above, TT                                as above
-``NAME_ff.spef``       as above, FF                                as above
-``NAME.func.sdc``      functional constraints                      ``constraints/``
-``NAME.shift.sdc``     scan shift constraints                      ``constraints/``
-``NAME.saif``          power-virus activity of the block           ``tools/activity.sh`` (section 7)
-``NAME.saif.txt``      bench run, window and scope of the SAIF     ``flow/rules.mk``
-``NAME.pins.saif``     the same activity by pin, tile ``u_tile_0``  ``scripts/saif_pins.py``
-                       or the top
-=====================  ==========================================  ==============================================
+=========================  ============================================  ==============================================
+File                       Contents                                      Made by
+=========================  ============================================  ==============================================
+``NAME.gds``               layout, standard cells merged, and at the     ``scripts/merge_gds.py``,
+                           top the tile merged into every instance       ``scripts/merge_top_gds.py`` (KLayout)
+``NAME.lef``               abstract: pins, supply pins, obstructions     ``flow/NAME/views.tcl`` at SS
+``NAME_ss.lib``            timing view at SS, 0.63 V, 100 C              ``flow/NAME/views.tcl``, one corner a session
+``NAME_tt.lib``            timing view at TT                             as above
+``NAME_ff.lib``            timing view at FF                             as above
+``NAME.v``                 final netlist, with scan and clock tree       ``finish.tcl`` of the level
+``NAME_ss.spef``           extracted parasitics for the SS session       ``scripts/handoff_spef.tcl`` (OpenROAD)
+``NAME_tt.spef``           as above, TT                                  as above
+``NAME_ff.spef``           as above, FF                                  as above
+``NAME.MODE.CORNER.sdc``   stand-alone constraints of one mode           ``scripts/handoff_sdc.tcl`` (OpenROAD),
+                           (``func``, ``shift``) at one corner           from ``constraints/NAME.MODE.sdc``
+                           (``ss``, ``tt``, ``ff``), six a level
+``NAME.saif``              power-virus activity of the block             ``tools/activity.sh`` (section 7)
+``NAME.saif.txt``          bench run, window and scope of the SAIF       ``flow/rules.mk``
+``NAME.pins.saif``         the same activity by pin, tile ``u_tile_0``   ``scripts/saif_pins.py``
+                           or the top
+=========================  ============================================  ==============================================
 
 ASAP7 has one extraction rule set, so the three SPEF files of a level hold
-the same extracted RC and the corners differ in their Liberty alone. The
-tile's files are those its views were written from, and the top's are copies
-of its final extraction.
+the same extracted RC and the corners differ in their Liberty alone. They are
+extracted in OpenROAD from the level's final DEF with the platform's rules and
+via resistances, as the sign-off extracts, and equal the sign-off's
+parasitics apart from the file header. The router's own extraction of the
+same layout reads the tile's worst setup slack 1.7 ps lower, so it is not
+handed off.
 
-The SDC files take their port delays from the mean clock arrival at the
-port registers through the procedure ``at_mean_arrival`` of the sign-off
-command's ``sdc.tcl``, which they source. Reading them elsewhere needs that
-procedure, or the delays written out against the clock.
+The SDC files stand alone. Each reads no other file and calls no procedure,
+and every port delay in it is a number against its clock. The committed
+constraints count the port budgets from the mean clock arrival at the
+registers, through a procedure of the sign-off command that picks the
+register nearest that mean as the reference pin. ``scripts/handoff_sdc.tcl``
+reads the committed SDC of the mode in a timing session on the routed
+layout at the corner, writes the constraints out as the timer holds them,
+and replaces each reference pin by that register's clock arrival at the
+corner. The late arrival is taken for a ``-max`` delay and the early one for
+a ``-min`` delay, and it is added to an input delay and taken from an output
+delay. The clocks stay propagated. A file therefore holds for its corner and
+layout only, and its header names the corner, the layout, the reference
+registers and their arrivals. The next table gives the reference registers
+and arrivals of the release layouts at SS.
+
+=====  ===========  =======================================================================  ============
+Level  Clock        Reference register clock pin                                             Early, late
+=====  ===========  =======================================================================  ============
+tile   ``clk``      ``u_thread_table.g_entry[16].g_step[0].offset_q[55]$_DFF_P_/CLK``        208.8, 245.9
+top    ``clk``      ``u_spine.g_port[1].g_tile[0].u_buffer.arrived_request[9]$_DFF_P_/CLK``  423.4, 480.8
+top    ``reg_clk``  ``u_spine.u_register_port.request_data[22]$_DFF_P_/CLK``                 77.1, 88.8
+=====  ===========  =======================================================================  ============
+
+The arrivals are in ps, for both modes. Read in OpenROAD with the same
+layout and SPEF, the stand-alone files at SS of the tile's ``func`` mode and
+of both modes of the top gave the committed SDC's setup and hold slack at
+every port within 0.001 ps. The other files were compared by their worst
+slack alone (section 6). The session that writes a file reads the sequential
+libraries from copies without the clock-gate arc condition
+``(ENA) + (!ENA * SE)``, because OpenSTA passes no clock edge through a
+clock gate whose enable is held at 1 and would leave the gated registers of
+the ``shift`` mode out of the mean, as the sign-off does not.
 
 Each timing view is written in a session with one corner loaded, from the
 SDC without its port driving cell, so the arcs hold no driver delay. The
@@ -69,7 +101,9 @@ GDS, LEF                    DRC, LVS and the abstract of the sign-off runs r12 a
                             every layer of the block's abstract.
 Liberty                     The top's sign-off run r13 times the top with the tile's views.
 Netlist, SPEF, SDC          ``scripts/handoff_timing.tcl`` reads exactly these files of each
-                            level, one corner and mode a session (section 6).
+                            level, one mode and corner a session, and
+                            ``scripts/handoff_compare.py`` holds every worst slack to within
+                            1 ps of the sign-off run of the same layout (section 6).
 Flat block                  ``tools/flat_timing.sh`` times both netlists and SPEF files with
                             the top's SDC, every tile annotated in place.
 SAIF                        The workload run passes (BENCH PASS) on the routed netlists, and
@@ -114,27 +148,58 @@ core metal. The abstract shows the opening free on every layer, which
 6 Timing
 ========
 
-``scripts/handoff_timing.tcl`` reports setup at SS and hold at FF in both
-modes for each level from its hand-off netlist, SPEF and SDC, the top with
-the tile's Liberty of the same corner. ``tools/flat_timing.sh`` writes the
-same reports flat across the block. Each report holds the worst slack, WNS,
-TNS and the three worst paths of every path group. The results of the
-hand-off reports are given in the next table, in ps.
+``scripts/handoff_timing.tcl`` reports setup and hold in both modes at SS,
+TT and FF for each level, from its hand-off netlist, SPEF and stand-alone
+SDC of that mode and corner alone, the top with the tile's Liberty of the
+same corner. The sessions time on-chip variation with recovery, removal and
+clock-gating checks, as the sign-off does. Each report holds the worst
+slack, WNS, TNS and the three worst paths of every path group.
+``scripts/handoff_compare.py`` then compares each worst slack with the
+sign-off run's for the same level, mode and corner, and ``make handoff``
+fails on a difference of more than 1 ps. It reads the runs of
+``make signoff`` unless ``HANDOFF_SIGNOFF_TILE`` and ``HANDOFF_SIGNOFF_TOP``
+name others, and those runs must be of the layouts handed off.
 
-========  =====  ===========  ==========  ============  ======================================
-Level     Mode   Setup at SS  Hold at FF  Sign-off      Worst setup path
-========  =====  ===========  ==========  ============  ======================================
-tile      func   7.2          10.8        7.4, 10.9     ``reply1_sector[1]`` to the reply buffer
-tile      shift  7511.4       10.8        7510.0, 10.9  ``sm_req_valid`` to the ready flop
-top       func   21.8         8.1         17.3, 8.0     ``sm5_req_valid`` to the tile pin
-top       shift  6458.8       8.1         6454.3, 8.0   ``sm5_req_valid`` to the tile pin
-flat      func   22.4         8.1         ``-``         ``sm5_req_valid`` to the tile's ready flop
-flat      shift  6459.4       8.1         ``-``         ``sm5_req_valid`` to the tile's ready flop
-========  =====  ===========  ==========  ============  ======================================
+The worst slacks of the release layouts are given in the next table, in ps.
+The sign-off figures come from a slack-only sign-off run of each level on
+the same layouts. Their worst setup and hold over all corners equal the
+figures that the release run r16b recorded.
 
-The sign-off column gives setup and hold of runs r12 (tile) and r13 (top).
-No endpoint fails in any session. The sign-off run extracts its own
-parasitics, so its figures differ from the hand-off reports by a few ps.
+=====  =====  ======  ===============  ===============  ==============  ==============
+Level  Mode   Corner  Setup, sign-off  Setup, hand-off  Hold, sign-off  Hold, hand-off
+=====  =====  ======  ===============  ===============  ==============  ==============
+tile   func   SS      7.399            7.294            29.149          29.179
+tile   func   TT      95.133           95.097           22.598          22.608
+tile   func   FF      135.800          135.570          10.879          10.881
+tile   shift  SS      7509.971         7509.847         29.149          29.179
+tile   shift  TT      7638.779         7638.706         22.598          22.608
+tile   shift  FF      7708.408         7708.333         10.879          10.881
+top    func   SS      17.305           17.290           24.025          24.014
+top    func   TT      146.473          146.481          14.391          14.389
+top    func   FF      215.588          215.597          8.001           8.011
+top    shift  SS      6454.305         6454.290         24.025          24.014
+top    shift  TT      6583.473         6583.481         14.391          14.389
+top    shift  FF      6652.588         6652.597         8.001           8.011
+=====  =====  ======  ===============  ===============  ==============  ==============
+
+The largest difference is 0.23 ps (tile, ``func`` setup at FF). It comes
+from the delay calculation of the two timers, since the parasitics and the
+reference arrivals are the sign-off's. No endpoint fails in any session. The
+worst setup path at SS runs from ``reply1_sector[1]`` to the reply buffer in
+the tile's ``func`` mode, from ``sm_req_valid`` to its ready flop in the
+tile's ``shift`` mode, and from ``sm6_req_valid`` to the tile pin at the top.
+
+``tools/flat_timing.sh`` times the block flat with the committed SDC of the
+top, every tile annotated in place, and writes the same reports into the
+hand-off folder. Its worst slacks are given in the next table, in ps.
+
+========  ===========  ==========  ==========================================
+Mode      Setup at SS  Hold at FF  Worst setup path
+========  ===========  ==========  ==========================================
+func      22.4         8.1         ``sm5_req_valid`` to the tile's ready flop
+shift     6459.4       8.1         ``sm5_req_valid`` to the tile's ready flop
+========  ===========  ==========  ==========================================
+
 Short excerpts of every report are kept in ``runs/excerpts/handoff_timing.txt``.
 
 7 Power-virus activity

@@ -30,6 +30,10 @@ rules, and share one report writer between the flat and hand-off timing
 scripts (their sixteen reports unchanged byte for byte); `make handoff` ran
 on `2744e6d` with the release layout. CI (12 steps, coverage included) passed
 on `2744e6d` in 15 minutes; the later commits touch nothing that CI runs.
+For release 1.1 the hand-off SDCs stand alone. There is one for each level,
+mode and corner, with the port delays written out against the clock, and the
+hand-off timing sessions give every worst slack of the sign-off within
+0.23 ps (Integration Notes, sections 2 and 6).
 
 ## Targets and results
 
@@ -102,7 +106,7 @@ a clean clone.
 
 | Command | What it does |
 |---|---|
-| `make` | both levels to routed databases and GDS, with the views, and the hand-off folder |
+| `make` | both levels to routed databases and GDS, with the views, and the hand-off folder, which needs the runs of `make signoff` |
 | `make unit` | unit benches of the sort and merge front, the tile and the spine |
 | `make bench` | the twelve runs of the top-level testbench in Verilator |
 | `make model-test` | tests of the Python reference model |
@@ -110,7 +114,8 @@ a clean clone.
 | `make wmc_tile-check` | the placed tile against its floorplan and scan targets |
 | `make signoff` | both levels to GDS, the whole sign-off run of each with `--record`, the project's own checks and the probes |
 | `make probes` | each own check on a bad input, after `make signoff` |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the power-virus SAIF and the timing reports in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and a stand-alone SDC for every mode and corner of both levels, the power-virus SAIF and the timing reports in `build/handoff/`, after `make signoff`, failing when a worst slack differs from its sign-off runs by more than 1 ps |
+| `make handoff-timing` | the same without the SAIF and the flat timing |
 | `make ir-before` | each level's grid before its IR fixes on the signed-off placement, with its power, IR and flat IR (run r15) |
 | `make hold-classes` | the hold buffers of both routed levels by class, with their slack before repair (run r14) |
 | `make pictures` | the routed top and the IR maps of the tile and the flat block, before and after the fixes, in `doc/images/`; the before maps need `make ir-before` |
