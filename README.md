@@ -132,7 +132,7 @@ a clean clone.
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | layout stages of each level, OpenROAD commands |
 | `tools/` | everything that names the tools, with their versions |
-| `scripts/` | the project's own checks, GDS merge, pictures and report excerpts |
+| `scripts/` | the project's own checks, hand-off parasitics and stand-alone constraints, GDS merge, pictures and report excerpts |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
