@@ -145,12 +145,12 @@ made flat_timing "$BUILD/top_heavy.spef" && \
         FLAT_SESSIONS="SS func" FLAT_TIMING_OUT="$BUILD/flat_timing" THREADS="$THREADS" tools/flat_timing.sh
 
 # --------------------------------------------------------------
-# Tile pin budgets: the spine inputs' hold budget raised to 40 ps
+# Tile pin budgets: the spine inputs' hold budget raised from 15 to 40 ps
 # --------------------------------------------------------------
 
-# The top delivers about 23 ps at the reply pins at FF, so the raised
+# The top delivers about 26 ps at the reply pins at FF, so the raised
 # budget must show misses in that class, which has none on the tile's SDC
-sed -E 's/^(set_input_delay .* -min )0( +\$spine_inputs)$/\140\2/' constraints/wmc_tile.func.sdc > "$BUILD/tile_budget.sdc"
+sed -E 's/^(set_input_delay .* -min )15( +\$spine_inputs)$/\140\2/' constraints/wmc_tile.func.sdc > "$BUILD/tile_budget.sdc"
 if grep -q -- '-min 40 *\$spine_inputs' "$BUILD/tile_budget.sdc"; then
     expect_fail flat_pins 'flat pins func hold at FF: spine-edge inputs, .* [1-9][0-9]* below budget' \
         env FLAT_TILE_SDC="$BUILD/tile_budget.sdc" FLAT_SESSIONS="FF func" FLAT_TIMING_OUT="$BUILD/flat_pins" \
@@ -159,6 +159,40 @@ else
     printf 'FAIL  %-20s its bad input was not made\n' flat_pins
     failed=$((failed + 1))
 fi
+
+# --------------------------------------------------------------
+# Hand-off timing: one input delay of the tile's SS SDC 5 ps later
+# --------------------------------------------------------------
+
+# The input that starts the worst setup path of the tile's functional
+# session at SS gets 5 ps more -max delay, in a copy of the hand-off
+# folder whose other files are links to those of make handoff. The sign-off
+# runs are those of make signoff unless PROBE_SIGNOFF names other folders.
+signoff=${PROBE_SIGNOFF:-build/signoff}
+copy=$BUILD/handoff
+mkdir -p "$copy/wmc_tile" "$copy/timing"
+for file in build/handoff/wmc_tile/*; do
+    ln -s "$PWD/$file" "$copy/wmc_tile/"
+done
+rm -f "$copy/wmc_tile/wmc_tile.func.ss.sdc"
+cp build/handoff/timing/*.log "$copy/timing/" 2>/dev/null
+python3 - build/handoff/timing/wmc_tile.func.SS.setup.rpt build/handoff/wmc_tile/wmc_tile.func.ss.sdc \
+    "$copy/wmc_tile/wmc_tile.func.ss.sdc" <<'PYTHON'
+import re, sys
+start = re.search(r"^Startpoint: (\S+) \(input port", open(sys.argv[1]).read(), re.M)
+if start:
+    port = re.escape(start.group(1))
+    later = lambda found: f"{found.group(1)}{float(found.group(2)) + 5:.6f}{found.group(3)}"
+    text, changed = re.subn(r"^(set_input_delay )(-?[0-9.]+)( -max .*\[get_ports \{" + port + r"\}\])$", later,
+                            open(sys.argv[2]).read(), flags=re.M)
+    if changed == 1:
+        open(sys.argv[3], "w").write(text)
+PYTHON
+made handoff_timing "$copy/wmc_tile/wmc_tile.func.ss.sdc" && \
+    expect_fail handoff_timing '^wmc_tile +func +SS +setup .*MISS$' env HANDOFF_FOLDER="$copy" \
+        HANDOFF_SESSIONS="wmc_tile func SS" THREADS="$THREADS" sh -c "tools/handoff_timing.sh && \
+        python3 scripts/handoff_compare.py --timing $copy/timing --signoff wmc_tile=$signoff/wmc_tile \
+        --signoff wmc_top=$signoff/wmc_top"
 
 # --------------------------------------------------------------
 # Flat IR: the tile's VDD map 30 mV lower
