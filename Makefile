@@ -55,8 +55,9 @@ probes:
 	tests/cases/probes.sh
 
 # Every check runs even when one before it fails, and any failure fails
-# the target. Each whole run writes its figures to runs/signoff.csv, and
-# the probes end it, so that one command gives every verdict.
+# the target. Each whole run writes its figures to runs/signoff.csv, the
+# hand-off constraints are timed against the sign-off, and the probes end
+# it, so that one command gives every verdict.
 SIGNOFF_FLAGS ?= --record -j $(THREADS)
 
 signoff: layout
@@ -65,6 +66,7 @@ signoff: layout
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	python3 scripts/flat_ir.py || status=1; \
+	$(MAKE) handoff-timing || status=1; \
 	$(MAKE) probes || status=1; \
 	exit $$status
 
