@@ -41,3 +41,6 @@ r16b,both,make signoff,cea019a,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,clean clone a
 r16c,both,release,cea019a,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,signoff run --release on the r16b build: tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (31 checks) with nothing open; release 1.0
 r17a,both,flat pin budgets,cea019a,8,,,,22.4,0,8.1,,,6.4,flat sessions with tile pin tables on the r16b layouts: all four fail on pin budgets (SM ports at SS and FF; shift budgets 3000 against 2000 ps) while every flat slack is positive; SI hold flat within 0.03 ps of alone but for 32 chain heads; global-route estimate over extraction 7.6 ps at 99.9 % and 12.0 ps at most
 r19,both,hand-off timing,cb77ae5,8,,,,,,,,,,stand-alone SDC per level mode and corner on the release layouts; parasitics and reference registers as at sign-off; 24 worst slacks within 0.23 ps of slack-only sign-off runs; probe with one delay 5 ps later fails
+r18a,wmc_top,final,8f57c70,8,,,,14.1,0,3.7,,,,top on the 1.0 tile views: estimates with the extraction rules (3669 hold buffers) then real misses only at estimate stages and 3 ps on extraction: 2005 hold buffers
+r18b,wmc_top,final,3109a9a,8,,,,32.0,0,3.2,,,,delay cells for hold repair; one delay cell at a tile clock pin where it helps; 12 ps hold allowance at clk inputs: 1159 hold buffers; flat +22.9/+3.2 with the 1.0 tile
+r18c,both,final,ace88e9,8,,,,7.7,0,3.1,,,,tile budgets from delivered times with the slow view carrying them: tile 691 and top 1063 hold buffers (6591 in the block); top +21.6/+3.6; flat +12.1/+3.4 with every tile pin in budget
