@@ -84,7 +84,11 @@ the ``shift`` mode out of the mean, as the sign-off does not.
 
 Each timing view is written in a session with one corner loaded, from the
 SDC without its port driving cell, so the arcs hold no driver delay. The
-views carry the clock port's latency as insertion delay.
+views carry the clock port's latency as insertion delay. In the tile's SS view
+each port's arcs are moved by that port's setup slack in the tile, so the
+view asks for the tile's port budgets (Specification, section 10.6) and not
+for what the tile would still tolerate. The FF and TT views give the tile's
+own arcs.
 
 3 Checks of the hand-off
 ========================
@@ -274,8 +278,12 @@ Clock        ``func``    ``shift``    Drives                                  La
 
 Port budgets count from the mean clock arrival at the port registers: 380 ps
 on the SM ports, 470 ps on the cache ports and 2.5 ns on the register port,
-in and out. The tile's clock pin sits on its spine edge, and the top's tree
-balances the tiles' insertion delay from their Liberty views.
+in and out, and every port holds from that mean with a minimum delay of 0 ps.
+The tile's clock pin sits on its spine edge, and the top's tree balances the
+tiles' insertion delay from their Liberty views. A tile clock pin then takes a
+delay cell where it brings the tile's registers closer to the spine's mean at
+SS and FF, since the tiles' trees scale less than the spine's between the
+corners.
 
 The resets are given in the next table. Each is asynchronous at the pin and
 synchronized inside the block by two flip-flops, and every register is reset
