@@ -74,9 +74,11 @@ a copy of ``wmc_tile.func.ss.sdc``, the comparison read 2.294 ps against
 generator fails on a result that still holds a reference pin, which was seen
 with a copy of it that left the output delays unconverted.
 
-5 Not run
-=========
+5 Whole hand-off
+================
 
-The SAIF part of ``make handoff`` was not run again, since its inputs did not
-change. The comparison used slack-only sign-off runs, not the whole runs of
+The whole ``make handoff``, with the SAIF and the flat timing, then ran on
+commit ``3af5505`` in 14 minutes and gave the same 24 figures, the same flat
+results and every hand-off file of the Integration Notes, section 2. The
+comparison used slack-only sign-off runs, not the whole runs of
 ``make signoff``, whose timing is the same check on the same layouts.

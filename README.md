@@ -33,7 +33,8 @@ on `2744e6d` in 15 minutes; the later commits touch nothing that CI runs.
 For release 1.1 the hand-off SDCs stand alone. There is one for each level,
 mode and corner, with the port delays written out against the clock, and the
 hand-off timing sessions give every worst slack of the sign-off within
-0.23 ps (Integration Notes, sections 2 and 6).
+0.23 ps (Integration Notes, sections 2 and 6). `make handoff` ran on
+`3af5505` with the release layouts.
 
 ## Targets and results
 
