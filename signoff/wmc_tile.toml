@@ -148,7 +148,36 @@ input_ns  = [0.0, 0.72]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
-# Shift at 10 ns gives every port 3.4 ns, as the top delivers
+# Shift at 10 ns gives every port 3.4 ns, as the top delivers, and the
+# spine inputs keep their functional hold budget
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.015, 3.4]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "enable"
+modes     = ["shift"]
+input_ns  = [0.015, 3.4]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "issue*_credit"
+modes     = ["shift"]
+input_ns  = [0.015, 3.4]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "reply*"
+modes     = ["shift"]
+input_ns  = [0.015, 3.4]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
