@@ -176,8 +176,8 @@ IR_TILE_LEF_after ?= $(TILE_BUILD)/$(TILE).lef
 IR_TOP_IR_after   ?= build/signoff/$(TOP)/ir
 IR_TOP_DEF_after  ?= $(TOP_BUILD)/7_final.def
 IR_SOURCES_after  ?= signoff/$(TOP).sources.toml
-IR_TILE_RUN_after ?= run r12
-IR_FLAT_RUN_after ?= runs r12 and r13
+IR_TILE_RUN_after ?= run r21
+IR_FLAT_RUN_after ?= run r21
 
 # Top of each colour scale in mV. Left empty, every map takes its own from
 # its worst point, so set these to compare the states at one scale.
