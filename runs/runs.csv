@@ -41,3 +41,4 @@ r16b,both,make signoff,cea019a,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,clean clone a
 r16c,both,release,cea019a,8,49869,9898,52.6,7.4,0,8.0,0,0,6.4,signoff run --release on the r16b build: tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (31 checks) with nothing open; release 1.0
 r17a,both,flat pin budgets,cea019a,8,,,,22.4,0,8.1,,,6.4,flat sessions with tile pin tables on the r16b layouts: all four fail on pin budgets (SM ports at SS and FF; shift budgets 3000 against 2000 ps) while every flat slack is positive; SI hold flat within 0.03 ps of alone but for 32 chain heads; global-route estimate over extraction 7.6 ps at 99.9 % and 12.0 ps at most
 r19,both,hand-off timing,cb77ae5,8,,,,,,,,,,stand-alone SDC per level mode and corner on the release layouts; parasitics and reference registers as at sign-off; 24 worst slacks within 0.23 ps of slack-only sign-off runs; probe with one delay 5 ps later fails
+r20,both,DRC windows,5c8f5c5,8,,,,,,,,0,,drc check alone with seeds 11 to 17 on the release 1.1 tile: 153 of 208 windows with the whole run; top whole run only (415 of 2072); no judged marker
