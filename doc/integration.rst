@@ -94,16 +94,16 @@ own arcs.
 ========================
 
 The hand-off files were checked as the next table shows. The layout of both
-levels passed its sign-off in runs r12 (tile) and r13 (top), and the views
+levels passed its sign-off in run r21, and the views
 are written from those routed databases.
 
 ==========================  ==================================================================
 Files                       Check
 ==========================  ==================================================================
-GDS, LEF                    DRC, LVS and the abstract of the sign-off runs r12 and r13.
+GDS, LEF                    DRC, LVS and the abstract of the sign-off run r21.      
                             ``scripts/check_abstract.py`` finds the sensor opening free on
                             every layer of the block's abstract.
-Liberty                     The top's sign-off run r13 times the top with the tile's views.
+Liberty                     The top's sign-off run r21 times the top with the tile's views.
 Netlist, SPEF, SDC          ``scripts/handoff_timing.tcl`` reads exactly these files of each
                             level, one mode and corner a session, and
                             ``scripts/handoff_compare.py`` holds every worst slack to within
@@ -164,34 +164,33 @@ fails on a difference of more than 1 ps. It reads the runs of
 ``make signoff`` unless ``HANDOFF_SIGNOFF_TILE`` and ``HANDOFF_SIGNOFF_TOP``
 name others, and those runs must be of the layouts handed off.
 
-The worst slacks of the release layouts are given in the next table, in ps.
-The sign-off figures come from a slack-only sign-off run of each level on
-the same layouts. Their worst setup and hold over all corners equal the
-figures that the release run r16b recorded.
+The worst slacks of the release 1.1 layouts are given in the next table, in
+ps. The sign-off figures come from the whole sign-off runs of run r21, and
+the hand-off figures from ``make handoff`` on the same build.
 
 =====  =====  ======  ===============  ===============  ==============  ==============
 Level  Mode   Corner  Setup, sign-off  Setup, hand-off  Hold, sign-off  Hold, hand-off
 =====  =====  ======  ===============  ===============  ==============  ==============
-tile   func   SS      7.399            7.294            29.149          29.179
-tile   func   TT      95.133           95.097           22.598          22.608
-tile   func   FF      135.800          135.570          10.879          10.881
-tile   shift  SS      7509.971         7509.847         29.149          29.179
-tile   shift  TT      7638.779         7638.706         22.598          22.608
-tile   shift  FF      7708.408         7708.333         10.879          10.881
-top    func   SS      17.305           17.290           24.025          24.014
-top    func   TT      146.473          146.481          14.391          14.389
-top    func   FF      215.588          215.597          8.001           8.011
-top    shift  SS      6454.305         6454.290         24.025          24.014
-top    shift  TT      6583.473         6583.481         14.391          14.389
-top    shift  FF      6652.588         6652.597         8.001           8.011
+tile   func   SS      3.631            3.564            5.672           5.240
+tile   func   TT      63.617           63.481           4.891           4.861
+tile   func   FF      88.382           88.400           2.558           2.578
+tile   shift  SS      6150.641         6150.204         5.672           5.240
+tile   shift  TT      6275.888         6275.904         4.891           4.861
+tile   shift  FF      6337.299         6337.255         2.558           2.578
+top    func   SS      24.333           24.293           19.618          19.618
+top    func   TT      160.825          160.823          9.530           9.541
+top    func   FF      222.231          222.257          2.097           2.094
+top    shift  SS      6461.334         6461.292         19.618          19.618
+top    shift  TT      6629.669         6629.733         9.530           9.541
+top    shift  FF      6684.760         6684.722         2.097           2.094
 =====  =====  ======  ===============  ===============  ==============  ==============
 
-The largest difference is 0.23 ps (tile, ``func`` setup at FF). It comes
+The largest difference is 0.44 ps (tile, ``shift`` setup at SS). It comes
 from the delay calculation of the two timers, since the parasitics and the
 reference arrivals are the sign-off's. No endpoint fails in any session. The
-worst setup path at SS runs from ``reply1_sector[1]`` to the reply buffer in
-the tile's ``func`` mode, from ``sm_req_valid`` to its ready flop in the
-tile's ``shift`` mode, and from ``sm6_req_valid`` to the tile pin at the top.
+worst setup path at SS runs from ``reply0_data[15]`` to the reply buffer in
+the tile's ``func`` mode, from ``sm_req_valid`` in the tile's ``shift`` mode,
+and from ``sm3_req_addr[315]`` to the tile pin at the top.
 
 ``tools/flat_timing.sh`` times the block flat with the committed SDC of the
 top, every tile annotated in place, and writes the same reports into the
@@ -200,8 +199,8 @@ hand-off folder. Its worst slacks are given in the next table, in ps.
 ========  ===========  ==========  ==========================================
 Mode      Setup at SS  Hold at FF  Worst setup path
 ========  ===========  ==========  ==========================================
-func      22.4         8.1         ``sm5_req_valid`` to the tile's ready flop
-shift     6459.4       8.1         ``sm5_req_valid`` to the tile's ready flop
+func      12.1         3.4         a sort layer of ``u_tile_4``, flop to flop
+shift     6495.2       3.4         ``sm3_req_valid`` to the tile's address flop
 ========  ===========  ==========  ==========================================
 
 Short excerpts of every report are kept in ``runs/excerpts/handoff_timing.txt``.
@@ -210,8 +209,9 @@ Each flat session also compares the time that the top delivers at every tile
 pin with the tile's own budget of that mode, counted from the mean register
 clock arrival of the pin's tile at the session's corner, and writes the table
 as ``flat_pins.MODE.CORNER.txt`` beside its report. A pin below its budget
-fails the session. On the release 1.0 layouts every session has such pins,
-mostly at the SM ports, although every flat slack is positive (run r17).
+fails the session. On the release 1.0 layouts every session had such pins,
+mostly at the SM ports, although every flat slack was positive (run r17). On
+the release 1.1 layouts every pin lies within its budget (run r21).
 
 7 Power-virus activity
 ======================
@@ -241,7 +241,8 @@ and for the top against its own. Read into OpenROAD at TT with the tile's
 SPEF and propagated clocks, the tile's pin file annotated 230,119 pins and
 gave 16.6 mW (sequential 7.00, combinational 6.63, clock 2.92 mW), against
 16.37 mW in the sign-off run r12. This comparison was made by hand on the
-hand-off files of the r12 layout and is not part of ``make handoff``.
+hand-off files of the release 1.0 layout, was not repeated on release 1.1,
+and is not part of ``make handoff``.
 
 The sign-off figures at this load are given in the next table. The drop of the
 two levels adds, and its limit is shared as the Specification, section 12,
@@ -250,9 +251,9 @@ derives.
 =========================  ===========  ========  ========  ========
 Level                      Run          Power     IR VDD    IR VSS
 =========================  ===========  ========  ========  ========
-tile, power-virus load     r12          16.4 mW   0.23 %    0.20 %
-top, power-virus load      r13          153.7 mW  0.86 %    1.05 %
-flat, 1.25 times the load  own check    ``-``     1.36 %    1.37 %
+tile, power-virus load     r21          15.0 mW   0.22 %    0.24 %
+top, power-virus load      r21          140.3 mW  0.78 %    0.85 %
+flat, 1.25 times the load  own check    ``-``     1.25 %    1.32 %
 =========================  ===========  ========  ========  ========
 
 The flat limit is 3 % per rail. The maps of each rail, for the tile and flat
@@ -271,8 +272,8 @@ figure of the clock tree from the clock port to the registers.
 ===========  ==========  ===========  ======================================  ============================
 Clock        ``func``    ``shift``    Drives                                  Latency
 ===========  ==========  ===========  ======================================  ============================
-``clk``      943 ps      10 ns        spine registers and every tile's        452 ps at the top (r13),
-                                      ``clk`` pin                             227 ps inside a tile (r12)
+``clk``      943 ps      10 ns        spine registers and every tile's        463 ps at the top (r21),
+                                      ``clk`` pin                             239 ps inside a tile (r21)
 ``reg_clk``  5 ns        10 ns        register port side of the spine         ``-``
 ===========  ==========  ===========  ======================================  ============================
 
