@@ -46,3 +46,4 @@ r18b,wmc_top,final,3109a9a,8,,,,32.0,0,3.2,,,,delay cells for hold repair; one d
 r18c,both,final,ace88e9,8,,,,7.7,0,3.1,,,,tile budgets from delivered times with the slow view carrying them: tile 691 and top 1063 hold buffers (6591 in the block); top +21.6/+3.6; flat +12.1/+3.4 with every tile pin in budget
 r21a,both,make signoff,cc75d6c,8,50057,9221,49.0,3.6,0,2.1,0,0,4.6,clean clone at 8 threads: tile and top SIGNOFF PASS; own checks pass but tile utilization 49.0 % (pending); 11 probes pass; hand-off SDC within 0.44 ps; 6591 hold buffers in the block; 1 h 36 min; 9.6 GB at most
 r20,both,DRC windows,cc75d6c,8,,,,,,,,0,,drc check alone with seeds 11 to 25 on the release 1.1 tile: 183 of 208 windows with the whole run; top whole run only (415 of 2072); no judged marker
+r21b,both,release,cc75d6c,8,50057,9221,49.0,3.6,0,2.1,0,0,4.6,signoff run --release on the r21 build: tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (31 checks); make handoff exit 0 in 14 min; release 1.1

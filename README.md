@@ -12,29 +12,37 @@ The core clock is 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 
 ![Routed top: two rows of four tiles, the spine between them with the sensor keep-out at its west end, and the SM port-buffer strips along the north and south edges](doc/images/top_route.png)
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean clone of
-commit `cea019a` (run r16b in `runs/`, 8 threads, 1 h 35 min) built both
-levels from RTL to GDS and gave `wmc_tile` **SIGNOFF PASS** and `wmc_top`
-**SIGNOFF PASS** in whole runs with `--record`, and every own check passed on
-those databases: flat timing, flat IR at 1.25 times the power-virus load, scan
-shift through all 35 chains, four-state runs, SLVT share, tile utilization,
-channels and the abstract's sensor opening, each seen to fail on a bad input
-of its own (`make probes`, 9 of 9). `signoff run --release` then gave
-SIGNOFF PASS at both levels on that build with nothing open, so release 1.0 is
-commit `cea019a`, and its figures below come from run r16b. Its layout, views
-and every sign-off figure equal those of the earlier runs r12 and r13 byte for
-byte. RTL freeze is declared (Specification, section 11.1), the frozen outline
-is part of the limits, and `signoff/pending` is empty. Later commits add the
-SAIF by pin to the hand-off, change documents, run records and picture
-rules, and share one report writer between the flat and hand-off timing
-scripts (their sixteen reports unchanged byte for byte); `make handoff` ran
-on `2744e6d` with the release layout. CI (12 steps, coverage included) passed
-on `2744e6d` in 15 minutes; the later commits touch nothing that CI runs.
-For release 1.1 the hand-off SDCs stand alone. There is one for each level,
-mode and corner, with the port delays written out against the clock, and the
-hand-off timing sessions give every worst slack of the sign-off within
-0.23 ps (Integration Notes, sections 2 and 6). `make handoff` ran on
-`3af5505` with the release layouts.
+**Status: release 1.1, signed off at both levels by the sign-off command, with
+one own target open.** One `make signoff` from a fresh clone of commit
+`cc75d6c` (run r21 in `runs/`, 8 threads, 1 h 36 min, 9.6 GB at most) built
+both levels from RTL to GDS and gave `wmc_tile` **SIGNOFF PASS** and `wmc_top`
+**SIGNOFF PASS** in whole runs with `--record`. Every own check passed on those
+databases (flat timing with every tile pin inside its budget, flat IR at 1.25
+times the power-virus load, scan shift through all 35 chains, four-state runs,
+SLVT share, channels, the abstract's sensor opening, and the stand-alone
+hand-off constraints within 0.44 ps of the sign-off) except one: the routed
+tile's utilization is 49.0 % against the target of 52 +-2 %. The outline was
+frozen with release 1.0's hold buffers inside it, and this release removes them
+without moving the outline, so the miss stands in `signoff/pending` with its
+figure. Each own check was seen to fail on a bad input (`make probes`, 11 of 11).
+`signoff run --release` on that build then gave SIGNOFF PASS at both levels
+(tile 28 checks, top 31) with nothing open in them, so release 1.1 is
+commit `cc75d6c`, and the figures below come from r21.
+
+Release 1.1 repairs hold at its causes (runs r18 and r21). The block's hold
+buffers fell from 69,262 to 6,591: 691 in each tile and 1,063 in the top. The
+router's estimates now load the extraction rules, the last hold margin is
+repaired on extracted wires, hold repair may use the kit's delay cells, each
+tile clock pin takes a delay cell where it brings the tile's registers closer
+to the spine's mean at both corners, and the tile's port budgets come from what
+the top delivers (Specification, section 10.6), which the tile's slow view
+carries to the top. The hand-off SDCs stand alone, one for each level, mode and
+corner (Integration Notes, sections 2 and 6). Release 1.0 is commit `cea019a`
+and is rebuilt by `git checkout cea019a` and `make signoff` (run r16b).
+The commits after `cc75d6c` add the run records r18 to r21, their excerpts and
+pictures, the open item in `signoff/pending` and document changes, and touch
+no flow, constraint or RTL file; CI (12 steps) passed on `445c4ab` in a clean
+clone with an empty HOME.
 
 ## Targets and results
 
@@ -44,29 +52,32 @@ come from the sign-off command's bench check of the workload run
 
 | Target (Specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5 % OCV, 28 ps uncertainty, tile | 943 ps | setup +7.4 ps, extracted, clocks propagated | r16b | met |
-| Core clock at SS, top with tiles by their views | 943 ps | setup +17.3 ps | r16b | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | tile +10.9 ps, top +8.0 ps | r16b | met |
-| Flat timing across the hierarchy, SS and FF, both modes | 0 ps | setup +22.4 ps, hold +8.1 ps | flat timing in r16b | met |
+| Core clock at SS, 5 % OCV, 28 ps uncertainty, tile | 943 ps | setup +3.6 ps, extracted, clocks propagated | r21 | met |
+| Core clock at SS, top with tiles by their views | 943 ps | setup +24.3 ps | r21 | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | tile +2.6 ps, top +2.1 ps (at FF) | r21 | met |
+| Flat timing across the hierarchy, SS and FF, both modes | 0 ps | setup +12.1 ps, hold +3.4 ps | flat timing in r21 | met |
+| Tile pins within the tile's port budgets, flat | every pin | every pin, margins of 10.9 ps and more | flat timing in r21 | met |
+| Hold buffers in the block | at most 30,000 | 6,591 (8 x 691 + 1,063) | hold-classes on r21 | met |
+| Hand-off constraints against sign-off | 1 ps | 0.44 ps at most over 24 worst slacks | r21 | met |
 | Warp interval times sort width | at most 32 | 4.00 x 8 = 32 | test=workload | met |
 | First-line latency | at most 16 cycles | 13 | test=workload | met |
 | Both cache ports busy under the power virus | every cycle | 100 % | test=workload | met |
 | Lone tile, four-sector warps | at most 11 cycles | 10.5 | test=rates | met |
 | Transpose read | 16 return cycles | 16 | test=rates | met |
-| Coverage of lines and branches | 90 % | 99.8 % and 99.7 % | r16b | met |
-| Mutants caught | 85 % | tile 96.7 %, top 96.7 % | r16b | met, survivors listed below |
-| SLVT share | at most 32 % | 6.4 % of all cells | check_targets in r16b | met |
-| Tile utilization, routed | 52 % | 52.6 % | r16b | met |
-| Tile outline, frozen | 19,400 to 19,520 um2 | 129.276 x 150.930 um, 19,512 um2 | r16b | met |
-| Die outline, about 3:2, frozen | 199,000 to 199,900 um2 | 550.638 x 362.880 um (1.52), 199,816 um2 | r16b | met |
-| Channels between tiles | at most 10 um | 9.83 um | check_targets in r16b | met |
-| Keep-out, cells and M1 to M9 | 20 x 20 um | free at the spine's west end, M8 and M9 cut, open in the abstract | r16b, check_abstract | met |
-| Port buffers on every switching port | all ports | 0 ports without one | r16b | met |
-| Routing, both levels | 0 violations | 0 router violations, DRC and LVS clean (DRC on sampled windows, see below) | r16b | met |
-| Static IR, tile at the power virus | 0.8 % | VDD 0.23 %, VSS 0.20 % at 16.4 mW | r16b | met |
-| Static IR, top at the power virus | 1.6 % | VDD 0.86 %, VSS 1.05 % at 153.7 mW | r16b | met |
-| Static IR, flat, 1.25 x power virus | 3 % a rail | VDD 1.36 %, VSS 1.37 % | flat_ir in r16b | met |
-| Tile size | about 24,000 cells | 49,869 synthesized | r16b | above the estimate, within the size bar |
+| Coverage of lines and branches | 90 % | 99.8 % and 99.7 % | r21 | met |
+| Mutants caught | 85 % | tile 96.7 %, top 96.7 % | r21 | met, survivors listed below |
+| SLVT share | at most 32 % | 4.6 % of all logic cells | check_targets in r21 | met |
+| Tile utilization, routed | 52 % | 49.0 % | check_targets in r21 | missed, pending |
+| Tile outline, frozen | 19,400 to 19,520 um2 | 129.276 x 150.930 um, 19,512 um2 | r21 | met |
+| Die outline, about 3:2, frozen | 199,000 to 199,900 um2 | 550.638 x 362.880 um (1.52), 199,816 um2 | r21 | met |
+| Channels between tiles | at most 10 um | 9.83 um | check_targets in r21 | met |
+| Keep-out, cells and M1 to M9 | 20 x 20 um | free at the spine's west end, M8 and M9 cut, open in the abstract | r21, check_abstract | met |
+| Port buffers on every switching port | all ports | 0 ports without one | r21 | met |
+| Routing, both levels | 0 violations | 0 router violations, DRC and LVS clean (DRC on sampled windows, see below) | r21 | met |
+| Static IR, tile at the power virus | 0.8 % | VDD 0.22 %, VSS 0.24 % at 15.0 mW | r21 | met |
+| Static IR, top at the power virus | 1.6 % | VDD 0.78 %, VSS 0.85 % at 140.3 mW | r21 | met |
+| Static IR, flat, 1.25 x power virus | 3 % a rail | VDD 1.25 %, VSS 1.32 % | flat_ir in r21 | met |
+| Tile size | about 24,000 cells | 50,057 synthesized | r21 | above the estimate, within the size bar |
 
 ## Known weaknesses
 
@@ -77,21 +88,29 @@ come from the sign-off command's bench check of the workload run
   the half-step flag and `keep_q` of the beat sequencing
   (`wmc_tile_input.sv:87` and `:97`, used only at sort width 4).
 - The sign-off DRC runs on a sample of windows of each die. With further
-  seeds, 128 of the tile's 208 windows and 813 of the top's 2,072 have been
-  checked, none with a judged marker (run r16, section 3); the rest is not run.
-- Hold repair leaves 7,905 buffers in each tile and 6,022 in the top. In the
-  tile 5,253 of them pad scan links that a 15 ps margin asks for, though only
-  127 links miss at 0 ps (run r14). A separate scan-link margin of 8 ps saved
-  about 23,000 buffers in the block, but each build then lost the top's SM
-  request setup window, so it was taken back.
-- The tile's 400 ps budget on `sm_req_valid` is 24 to 37 ps looser than what
-  the top delivers; the signed-off layout meets the path at the top
-  (+17.3 ps), but a hold buffer placed on it in the tile can break that.
-- The tile's IR fix (strap pitch and clock-cell padding) gave back 2.9 ps of
-  setup at SS on the same placement; both slacks stay positive (run r15).
-- The hand-off SDC sources the sign-off command's `sdc.tcl` for its port
-  delays, and the power of the hand-off SAIF was compared with the sign-off
-  figure by hand on one tile only (16.6 against 16.37 mW).
+  seeds on the release 1.1 databases, 183 of the tile's 208 windows and 415 of
+  the top's 2,072 (its whole run only) have been checked, none with a judged
+  marker (run r20); the rest is not checked.
+- The routed tile's utilization is 49.0 % against 52 +-2 %, because the frozen
+  outline was sized with release 1.0's hold buffers (`signoff/pending`).
+- Only the tile's slow view carries its port budgets. The fast view gives the
+  tile's own hold arcs, so the top is repaired for hold against what the tile
+  tolerates, and only flat timing holds it to the hold budgets.
+- The top's delivered times at the tile pins moved by up to 60 ps between
+  builds before the slow view carried the budgets; the setup margins of
+  section 10.6 (35 ps and more) rest on that, and the movement since has not
+  been measured over several builds.
+- Hold slack is 2.1 to 2.6 ps at sign-off, since the last repair stops at 3 ps
+  on the flow's extraction, which reads 0.5 to 1.5 ps more than the sign-off's.
+- The delay cells at the tile clock pins are chosen anew by every top build,
+  and the tiles stay 2.5 to 10.4 ps early at FF (Specification, section 10.6).
+- The cache and scan inputs of the top are repaired with a fixed 12 ps of hold
+  beyond their budget, the gap measured flat on one build.
+- The scan-link measurement of flat against stand-alone hold (r17) was made on
+  the release 1.0 layouts and not repeated on 1.1.
+- The maps of the grids before the IR fixes (r15) show release 1.0, and the
+  power of the hand-off SAIF was compared with the sign-off figure by hand on
+  one tile of release 1.0 only.
 - `SORT_WIDTH` 4 is accepted by the RTL and its unit benches, but not built.
 - The tile's 24,000-cell estimate was missed by a factor of two; the outline
   follows the real area.
@@ -113,12 +132,13 @@ a clean clone.
 | `make model-test` | tests of the Python reference model |
 | `make model` | the Murphi models of the protocol (outside CI; needs rumur) |
 | `make wmc_tile-check` | the placed tile against its floorplan and scan targets |
-| `make signoff` | both levels to GDS, the whole sign-off run of each with `--record`, the project's own checks and the probes |
+| `make scan-links` | hold at every tile scan input, flat against alone and estimate against extraction (run r17) |
+| `make signoff` | both levels to GDS, the whole sign-off run of each with `--record`, the project's own checks, the stand-alone hand-off constraints against the sign-off, and the probes |
 | `make probes` | each own check on a bad input, after `make signoff` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and a stand-alone SDC for every mode and corner of both levels, the power-virus SAIF and the timing reports in `build/handoff/`, after `make signoff`, failing when a worst slack differs from its sign-off runs by more than 1 ps |
 | `make handoff-timing` | the same without the SAIF and the flat timing |
-| `make ir-before` | each level's grid before its IR fixes on the signed-off placement, with its power, IR and flat IR (run r15) |
-| `make hold-classes` | the hold buffers of both routed levels by class, with their slack before repair (run r14) |
+| `make ir-before` | each level's grid before its IR fixes on the signed-off placement, with its power, IR and flat IR (run r15, release 1.0; not run on 1.1) |
+| `make hold-classes` | the hold buffers of both routed levels by class, with their slack before repair (runs r14 and r21) |
 | `make pictures` | the routed top and the IR maps of the tile and the flat block, before and after the fixes, in `doc/images/`; the before maps need `make ir-before` |
 | `bash .ci/run` | the CI run; it ends with a line `ci: N passed, M failed` |
 
