@@ -1,17 +1,15 @@
 # ==============================================================
-# view_budgets.tcl  Port slack taken out of the timing view
+# view_budgets.tcl  Port slack taken out of the slow view
 # ==============================================================
 
 # The view's arcs would let the top spend the tile's slack behind a port,
-# and deliver later than the port budget. Each arc of a timed port moves
-# by that port's slack in this session, so the view asks exactly for the
-# budget: setup constraints and late outputs at SS, hold constraints and
-# early outputs at FF.
-proc port_slacks {corner} {
-    set figure [expr {$corner eq "SS" ? "slack_max" : "slack_min"}]
+# and deliver later than the port budget. The setup constraints of every
+# timed input and the delays of every timed output move by that port's
+# setup slack in this session, so the view asks exactly for the budget.
+proc port_slacks {} {
     set slacks {}
     foreach port [get_ports *] {
-        set slack [get_property $port $figure]
+        set slack [get_property $port slack_max]
         if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e6 || $slack <= 0} {
             continue
         }
@@ -20,7 +18,7 @@ proc port_slacks {corner} {
     return $slacks
 }
 
-proc shift_values {line delta floor} {
+proc shift_values {line delta} {
     set shifted ""
     set rest $line
     while {[regexp -indices {"([^"]*)"} $rest whole inner]} {
@@ -30,7 +28,7 @@ proc shift_values {line delta floor} {
             if {![string is double -strict [string trim $value]]} {
                 error "unreadable value '$value' in: $line"
             }
-            lappend numbers [format %.3f [expr {max($floor, [string trim $value] + $delta)}]]
+            lappend numbers [format %.3f [expr {[string trim $value] + $delta}]]
         }
         append shifted [join $numbers ,] "\""
         set rest [string range $rest [expr {[lindex $whole 1] + 1}] end]
@@ -38,8 +36,8 @@ proc shift_values {line delta floor} {
     return $shifted$rest
 }
 
-proc tighten_view {lib corner report} {
-    set slacks [port_slacks $corner]
+proc tighten_view {lib report} {
+    set slacks [port_slacks]
     set channel [open $lib]
     set lines [split [read $channel] \n]
     close $channel
@@ -53,27 +51,19 @@ proc tighten_view {lib corner report} {
     foreach line $lines {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set arc ""
-        } elseif {[regexp {timing_type : (\w+);} $line -> arc]} {
-        } elseif {[regexp {^\s*(\w+)\(\w*\) \{} $line -> table]} {
+        } elseif {![regexp {timing_type : (\w+);} $line -> arc]} {
+            regexp {^\s*(\w+)\(\w*\) \{} $line -> table
         }
         if {[string match *values(* $line]} {
             set in_values 1
         }
-        set delta 0.0
-        set floor -1e9
         if {$in_values && [dict exists $slacks $pin]} {
             lassign [dict get $slacks $pin] direction slack
-            set check [expr {$corner eq "SS" ? "setup_rising" : "hold_rising"}]
-            if {$direction eq "input" && $arc eq $check && $table in {rise_constraint fall_constraint}} {
-                set delta $slack
-            } elseif {$direction eq "output" && $arc eq "rising_edge" && $table in {cell_rise cell_fall}} {
-                set delta [expr {$corner eq "SS" ? $slack : -$slack}]
-                set floor 0.0
+            if {($direction eq "input" && $arc eq "setup_rising" && $table in {rise_constraint fall_constraint}) ||
+                ($direction eq "output" && $arc eq "rising_edge" && $table in {cell_rise cell_fall})} {
+                set line [shift_values $line $slack]
+                dict set moved $pin $slack
             }
-        }
-        if {$delta != 0.0} {
-            set line [shift_values $line $delta $floor]
-            dict set moved $pin $delta
         }
         lappend output $line
         if {[string match *)\;* $line]} {
@@ -86,10 +76,9 @@ proc tighten_view {lib corner report} {
     close $channel
 
     set channel [open $report w]
-    puts $channel "# Arcs of the $corner view moved by each port's slack, ps"
+    puts $channel "# Arcs of the slow view moved by each port's setup slack, ps"
     dict for {pin delta} $moved {
         puts $channel [format "%-28s %+8.1f" $pin $delta]
     }
     close $channel
-    return [dict size $moved]
 }

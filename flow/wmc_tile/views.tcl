@@ -58,5 +58,5 @@ write_timing_model -library_name wmc_tile_$view $::env(FLOW_OUTPUT)_$view.lib
 # The top gets the setup budgets, not the tile's slack behind them
 if {$corner eq "SS" && [file tail $::env(FLOW_INPUT)] ne "4_place"} {
     source [file join [file dirname [info script]] view_budgets.tcl]
-    tighten_view $::env(FLOW_OUTPUT)_$view.lib $corner $::env(FLOW_OUTPUT)_${view}_budgets.rpt
+    tighten_view $::env(FLOW_OUTPUT)_$view.lib $::env(FLOW_OUTPUT)_${view}_budgets.rpt
 }
