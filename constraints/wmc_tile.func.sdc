@@ -45,9 +45,9 @@ set outside [at_mean_arrival clk]
 
 # SM request and return ports
 # Each budget is the time that the top delivers at the tile pins, flat at
-# SS and FF (Specification, section 10.6), with 5 ps kept for setup and
-# 8 to 10 ps for hold. sm_req_valid comes earliest of the SM inputs and
-# has the longest path behind its pin.
+# SS and FF (Specification, section 10.6), with at least 35 ps kept for
+# setup and 10 ps for hold. sm_req_valid comes earliest of the SM inputs
+# and has the longest path behind its pin.
 set sm_inputs  [get_ports {sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
 set sm_valid   [get_ports sm_req_valid]
 set sm_outputs [get_ports {sm_req_ready sm_rsp_*}]
@@ -83,8 +83,8 @@ set_output_delay {*}$outside -min -15 $spine_outputs
 
 # Scan ports
 # scan_en is held at 0 in this mode and only reaches the flops through
-# its buffer tree, so it keeps the 400 ps of the first SM budget. Chain
-# ends are timed as spine ports, at the times the top delivers.
+# its buffer tree, so it keeps 400 ps. Chain ends are timed as spine
+# ports, at the times the top delivers.
 set_input_delay  {*}$outside -max 400 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set scan_ports_in  [get_ports scan_in*]

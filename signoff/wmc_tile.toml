@@ -55,7 +55,7 @@ sdc  = ["constraints/wmc_tile.shift.sdc"]
 # --------------------------------------------------------------
 
 # The first entry that matches binds, so the credit inputs come before
-# the issue outputs. The Specification, section 8, derives each budget.
+# the issue outputs. The Specification, section 10.6, derives each budget.
 [[timing.port]]
 name      = "sm_req_valid"
 modes     = ["func"]
