@@ -16,10 +16,10 @@ read_db $env(ARRIVAL_INPUT).odb
 set clock_tree_built 1
 read_constraints $env(ARRIVAL_SDC)
 set_propagated_clock [all_clocks]
+
+# Estimates as the flow makes them: with the router's hooks (FLOW_HOOKS)
+# they take the extraction rules, without them the layer values alone
 source flow/common/parasitics.tcl
-if {[info exists env(ARRIVAL_RULES)]} {
-    set_extraction_rules_file $platform_dir/rcx_patterns.rules
-}
 
 # Parasitics: placement, global_route or a SPEF
 switch -glob -- $env(ARRIVAL_PARASITICS) {
