@@ -40,9 +40,12 @@ carries to the top. The hand-off SDCs stand alone, one for each level, mode and
 corner (Integration Notes, sections 2 and 6). Release 1.0 is commit `cea019a`
 and is rebuilt by `git checkout cea019a` and `make signoff` (run r16b).
 The commits after `cc75d6c` add the run records r18 to r21, their excerpts and
-pictures, the open item in `signoff/pending` and document changes, and touch
-no flow, constraint or RTL file; CI (12 steps) passed on `445c4ab` in a clean
-clone with an empty HOME.
+pictures, the open item in `signoff/pending` and document changes. Three later
+commits trim the slow-view budget script to the branch in use, correct
+comments of the tile's constraints and let the clock-arrival listing take the
+extraction rules through the flow's settings; rebuilt from synthesis, the
+tile's final DEF, netlist and views equal those of r21 byte for byte. CI is
+named in the run table.
 
 ## Targets and results
 
