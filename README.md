@@ -45,7 +45,7 @@ commits trim the slow-view budget script to the branch in use, correct
 comments of the tile's constraints and let the clock-arrival listing take the
 extraction rules through the flow's settings; rebuilt from synthesis, the
 tile's final DEF, netlist and views equal those of r21 byte for byte. CI is
-named in the run table.
+XX
 
 ## Targets and results
 
