@@ -44,8 +44,9 @@ pictures, the open item in `signoff/pending` and document changes. Three later
 commits trim the slow-view budget script to the branch in use, correct
 comments of the tile's constraints and let the clock-arrival listing take the
 extraction rules through the flow's settings; rebuilt from synthesis, the
-tile's final DEF, netlist and views equal those of r21 byte for byte. CI is
-XX
+tile's final DEF, netlist and views equal those of r21 byte for byte. CI (12
+steps) passed on `7fe4518` in a clean clone with an empty HOME; the commits
+after it change this paragraph alone.
 
 ## Targets and results
 
