@@ -364,6 +364,12 @@ HANDOFF_SIGNOFF_TOP  ?= build/signoff/$(TOP)
 # register that port budgets count from are reproduced exactly.
 HANDOFF_TIMER = openroad -exit -no_splash -threads $(THREADS)
 
+# The hand-off timing sessions run in OpenROAD as well: the router's timer
+# took a conditional arc of one reply input's AO32 gate 11.4 ps shorter
+# than OpenROAD and the sign-off (run r28, section 8), so that it read the
+# tile's hold at SS and TT 1.23 and 1.40 ps under the sign-off.
+HANDOFF_TIMING_COMMAND := scripts/handoff_timing.sh
+
 # Run one hand-off step into its log in the work folder, and show the end
 # of the log on a failure
 define handoff_step

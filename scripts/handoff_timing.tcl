@@ -24,6 +24,46 @@ set reports $folder/timing/$level.$mode.$corner
 # Libraries of the corner, the tile's view at the top
 # --------------------------------------------------------------
 
+# The kit's clock gates condition their clock-to-GCLK arcs on
+# "(ENA) + (!ENA * SE)". With an enable held at 1 by case analysis, as
+# scan_en is in the shift mode, the timer reads that condition as false,
+# passes no clock edge through the gate and leaves every register behind
+# it untimed. The sessions read a run-time copy of each sequential
+# library without that condition on the gates' delay arcs; nothing else
+# in the library changes, and a copy with no such arc stops the session.
+proc free_gate_clock_arcs {lib folder} {
+    file mkdir $folder
+    set copy $folder/[file tail $lib]
+    set channel [open $lib r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    set freed 0
+    set arc_type ""
+    foreach line $lines {
+        if {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+            set arc_type $type
+        } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+            set arc_type ""
+        }
+        if {[string match "combinational*" $arc_type]
+            && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
+            incr freed
+            continue
+        }
+        lappend kept $line
+    }
+    if {$freed == 0} {
+        puts "HANDOFF TIMING FAIL: no clock gate arc with an enable condition in $lib"
+        exit 1
+    }
+    set channel [open $copy w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts "handoff liberty [file tail $lib]: $freed clock gate arcs without their enable condition"
+    return $copy
+}
+
 source flow/common/platform.tcl
 
 read_lef $tech_lef
@@ -31,6 +71,9 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 foreach lib [platform_libs $corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set lib [free_gate_clock_arcs $lib $folder/timing/liberty]
+    }
     read_liberty $lib
 }
 if {$level eq "wmc_top"} {

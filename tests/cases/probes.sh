@@ -215,7 +215,7 @@ if start:
 PYTHON
 made handoff_timing "$copy/wmc_tile/wmc_tile.func.ss.sdc" && \
     expect_fail handoff_timing '^wmc_tile +func +SS +setup .*MISS$' env HANDOFF_FOLDER="$copy" \
-        HANDOFF_SESSIONS="wmc_tile func SS" THREADS="$THREADS" sh -c "tools/handoff_timing.sh && \
+        HANDOFF_SESSIONS="wmc_tile func SS" THREADS="$THREADS" sh -c "scripts/handoff_timing.sh && \
         python3 scripts/handoff_compare.py --timing $copy/timing --signoff wmc_tile=$signoff/wmc_tile \
         --signoff wmc_top=$signoff/wmc_top"
 
