@@ -21,7 +21,6 @@ SYNTH_COMMAND  = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_HOOKS   := tools/hooks
 LAYOUT_TOOL    := laypnr
 LAYOUT_COMMAND  = FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
-HANDOFF_TIMING_COMMAND = tools/handoff_timing.sh
 
 # --------------------------------------------------------------
 # Simulation
