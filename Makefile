@@ -117,10 +117,12 @@ own-four-state:
 	$(call verdict_pass,four-state)
 
 # Each own check on a bad input; reads the results of make signoff. The
-# flat grid's probes run the router's command that is given here.
+# flat grid's probes run the router's command that is given here, and the
+# hand-off power probe takes the pin SAIF scopes of make handoff.
 probes:
 	$(call verdict_start,probes)
-	FLAT_GRID_LAYOUT_COMMAND='$(LAYOUT_COMMAND)' tests/cases/probes.sh
+	FLAT_GRID_LAYOUT_COMMAND='$(LAYOUT_COMMAND)' HANDOFF_TILE_SCOPE=$(HANDOFF_TILE_SCOPE) \
+	    HANDOFF_TOP_SCOPE=$(HANDOFF_TOP_SCOPE) tests/cases/probes.sh
 	$(call verdict_pass,probes)
 
 # Static IR of the block as one grid, the tiles' cells, rails and straps

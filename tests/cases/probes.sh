@@ -237,7 +237,7 @@ for file in build/handoff/wmc_tile/* build/handoff/wmc_top/*; do
 done
 pins=$copy/pins
 mkdir -p "$pins"
-for level in wmc_tile:TOP/wmc_tb/dut/u_tile_0 wmc_top:TOP/wmc_tb/dut; do
+for level in "wmc_tile:${HANDOFF_TILE_SCOPE:?}" "wmc_top:${HANDOFF_TOP_SCOPE:?}"; do
     name=${level%%:*}
     if [ -s "build/handoff/$name/$name.pins.saif" ]; then
         cp "build/handoff/$name/$name.pins.saif" "$pins/$name.pins.saif"
