@@ -63,7 +63,7 @@ a ``-min`` delay, and it is added to an input delay and taken from an output
 delay. The clocks stay propagated. A file therefore holds for its corner and
 layout only, and its header names the corner, the layout, the reference
 registers and their arrivals. The next table gives the reference registers
-and arrivals of the release 2.0 layouts at SS (run r28).
+and arrivals of the release 2.0 layouts at SS (runs r28 and r29).
 
 =====  ===========  ==========================================================================  ============
 Level  Clock        Reference register clock pin                                                Early, late
@@ -95,16 +95,17 @@ own arcs.
 ========================
 
 The hand-off files were checked as the next table shows. The layout of both
-levels passed its sign-off in run r28 (release 2.0), and the views are
-written from those routed databases.
+levels passed its sign-off in run r29 (release 2.0, commit ``2557f6f``, the
+layouts of run r28 byte for byte), and the views are written from those
+routed databases.
 
 ==========================  ==================================================================
 Files                       Check
 ==========================  ==================================================================
-GDS, LEF                    DRC, LVS and the abstract of the sign-off run r28.
+GDS, LEF                    DRC, LVS and the abstract of the sign-off run r29.
                             ``scripts/check_abstract.py`` finds the sensor opening free on
                             every layer of the block's abstract.
-Liberty                     The top's sign-off run r28 times the top with the tile's views.
+Liberty                     The top's sign-off run r29 times the top with the tile's views.
 Netlist, SPEF, SDC          ``scripts/handoff_timing.tcl`` reads exactly these files of each
                             level, one mode and corner a session, and
                             ``scripts/handoff_compare.py`` holds every worst slack to within
@@ -198,43 +199,52 @@ fails on a difference of more than 1 ps. It reads the runs of
 name others, and those runs must be of the layouts handed off.
 
 The worst slacks of the release 2.0 layouts are given in the next table, in
-ps. The sign-off figures come from the whole sign-off runs of run r28, and
+ps. The sign-off figures come from the whole sign-off runs of run r29, and
 the hand-off figures from ``make handoff`` on the same build.
 
 =====  =====  ======  ===============  ===============  ==============  ==============
 Level  Mode   Corner  Setup, sign-off  Setup, hand-off  Hold, sign-off  Hold, hand-off
 =====  =====  ======  ===============  ===============  ==============  ==============
-tile   func   SS      1.657            1.459            17.581          16.355
-tile   func   TT      73.064           73.084           11.368          9.969
-tile   func   FF      103.257          103.214          3.025           3.043
-tile   shift  SS      6163.514         6163.250         17.581          16.355
-tile   shift  TT      6283.247         6283.245         11.368          9.969
-tile   shift  FF      6346.789         6346.779         3.025           3.043
-top    func   SS      35.319           35.285           13.563          13.597
-top    func   TT      165.864          165.784          8.042           8.057
-top    func   FF      226.875          226.834          3.534           3.543
-top    shift  SS      6472.319         6472.284         13.563          13.597
-top    shift  TT      6642.208         6642.168         8.042           8.057
-top    shift  FF      6699.719         6699.676         3.534           3.543
+tile   func   SS      1.657            1.657            17.581          17.581
+tile   func   TT      73.064           73.064           11.368          11.368
+tile   func   FF      103.257          103.257          3.025           3.025
+tile   shift  SS      6163.514         6163.514         17.581          17.581
+tile   shift  TT      6283.247         6283.247         11.368          11.368
+tile   shift  FF      6346.789         6346.789         3.025           3.025
+top    func   SS      35.319           35.319           13.563          13.563
+top    func   TT      165.864          165.864          8.042           8.042
+top    func   FF      226.875          226.875          3.534           3.534
+top    shift  SS      6472.319         6472.319         13.563          13.563
+top    shift  TT      6642.208         6642.208         8.042           8.042
+top    shift  FF      6699.719         6699.719         3.534           3.534
 =====  =====  ======  ===============  ===============  ==============  ==============
 
-Twenty of the 24 worst slacks lie within 0.27 ps of the sign-off. The tile's
-hold at SS and TT does not: the hand-off sessions read it 1.23 and 1.40 ps
-lower, over the limit of 1 ps, so ``make handoff`` fails on this release and
-the item stands open. The hand-off's worst hold endpoint at SS is
-``u_reply_buffer.g_entry[4].data_q[248]`` from ``reply1_data[238]``, the
-sign-off's ``u_reply_buffer.g_entry[5].data_q[210]`` from
-``reply0_data[200]``; both count the input from 221.0 ps, the reference
-register's early arrival and the 10 ps budget. The sessions of ``make
-handoff`` run in the router's timer. OpenROAD, given the same hand-off
-netlist, SPEF and SDC, reads the tile's worst hold at SS and TT as 17.581 and
-11.368 ps and its worst setup as 1.657 and 73.064 ps, the sign-off's figures,
-and the hand-off's worst endpoint at SS as 28.08 ps, as the sign-off does, so
-the hand-off files agree with the sign-off and the difference lies in the
-router's delay calculation on that reply input net. Hold at FF, where it
-binds, reads within 0.02 ps in both. In release 1.1 the largest difference
-was 0.44 ps. No
-endpoint fails in any session.
+All 24 worst slacks equal the sign-off's to the thousandth of a ps. No
+endpoint fails in any session. The sessions run in OpenROAD, the timer of
+the sign-off. Two things in the timer matter to anyone who times these files
+again:
+
+- The kit's clock gates (``ICGx*``) condition their clock-to-GCLK delay arc
+  on ``(ENA) + (!ENA * SE)``. In the ``shift`` mode the SDC holds
+  ``scan_en``, and with it every gate's ``SE``, at 1 by case analysis; the
+  timer then reads the condition as false, passes no clock edge through the
+  gates and leaves every register behind them untimed (in the tile, the
+  reply buffer among others). Read with the kit's libraries as they are, the
+  tile's worst hold in ``shift`` was 23.430 ps at SS and 13.358 ps at TT
+  against the sign-off's 17.581 and 11.368 ps, on scan-input paths, because
+  the gated reply registers were not timed. The sessions therefore read a
+  run-time copy of each sequential library with that condition taken off
+  the gates' delay arcs alone (``free_gate_clock_arcs`` in
+  ``scripts/handoff_timing.tcl``, 10 arcs a library). The sign-off times
+  those registers too.
+- Release 2.0 was first timed in the router's timer, which took the A2-to-Y
+  arc of the AO32x1 gate behind ``reply1_data[238]`` 11.4 ps shorter than
+  OpenROAD (19.6 against 31.0 ps at SS with the same slew and load) and so
+  read the tile's hold at SS and TT 1.23 and 1.40 ps under the sign-off
+  (run r28, section 8). A timer that chooses among a cell's conditional arcs
+  differently will differ by about as much on these paths.
+
+In release 1.1 the largest difference was 0.44 ps.
 
 ``tools/flat_timing.sh`` times the block flat with the committed SDC of the
 top, every tile annotated in place, and writes the same reports into the
@@ -301,8 +311,9 @@ fails such a file. ``make handoff-power`` runs the comparison alone on the
 hand-off folder as it stands.
 
 The figures of release 2.0 are given in the next table, in mW. They come from
-``make handoff`` on the build of run r28, and the sign-off figures from the
-whole sign-off runs of r28. The top's figure is that of its own cells.
+``make handoff`` on the build of run r29, and the sign-off figures from the
+whole sign-off runs of r29 (equal to r28's). The top's figure is that of its
+own cells.
 
 ====================  =========  =========  ==========  ==================
 Level                 Sign-off   Hand-off   Difference  Pins from the SAIF

@@ -615,7 +615,13 @@ keep 10 ps against the four builds from which the budgets were taken, but
 not against the release build: there the replies keep 4.0 ps and the SM
 outputs 9.6 ps, because its tiles' clocks come later against the spine's
 mean at FF than in the others (run r28, section 5). Those two stand open as
-misses of the margin, not of the budget, which every pin meets. Flat timing
+misses of the margin, not of the budget, which every pin meets. The top
+repairs hold at a tile pin against the tile's own need behind it, which its
+fast view gives, and not against the budget, and its hold check credits the
+clock path that the spine's reply registers share with the tiles (10.3 ps
+at FF at tile 3's earliest reply pin), which the budget, counted from the
+tile's mean, does not. Trials of repair to the margins are recorded in run
+r30. Flat timing
 also reports every tile pin against its hold budget at SS in the functional
 mode, where the tiles come later against the spine (least margin 8.3 ps, SM
 inputs, in the release build). Over the five builds the latest times of a

@@ -13,29 +13,29 @@ The core clock is 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 ![Routed top: two rows of four tiles, the spine between them with the sensor keep-out at its west end, and the SM port-buffer strips along the north and south edges](doc/images/top_route.png)
 
 **Status: release 2.0, signed off at both levels by the sign-off command,
-with two own items open.** One `make signoff` from a fresh clone of commit
-`ff5c2e3` (run r28 in `runs/`, build r28b, 8 threads, 1 h 35 min, 9.0 GB at
-most) built both levels from RTL to GDS and gave `wmc_tile` **SIGNOFF PASS**
-(27 checks) and `wmc_top` **SIGNOFF PASS** (30 checks) in whole runs with
-`--record`. Every own check passed: flat timing with every tile pin inside
-its budget, scan shift through all 35 chains, the target check with the
-routed tile at 51.6 % of 52 +-2 %, the abstract's sensor opening, the
-four-state runs, and the flat IR at 1.25 times the power-virus load both
-composed and analysed as one grid. The run still ended with exit status 2:
-the hand-off timing sessions, run in the router's timer, read the tile's
-hold at SS and TT 1.23 and 1.40 ps under the sign-off, over their 1 ps limit
-(at FF, where hold binds, within 0.02 ps; OpenROAD reads the same hand-off
-files to the sign-off's figures), and two probes made no bad input. The probes were
-mended after the release commit and pass 17 of 17 on that build; the
-hand-off miss stands in `signoff/pending`. `signoff run --release` on that
-build gave SIGNOFF PASS at both levels (tile 28 checks, top 31) with nothing
-open in them, so release 2.0 is commit `ff5c2e3`, and the figures below come
-from r28. The second open item is a margin: the tile pins' hold budgets keep
-4.0 ps (replies) and 9.6 ps (SM outputs) of their 10 ps margin in the
-release build, though every pin meets its budget. The commits after
-`ff5c2e3` add the run records, excerpts, pictures, documents, the open items,
-the mended probes and two report scripts; they change no RTL, constraint,
-flow or sign-off configuration file.
+with one own item open.** One `make signoff` from a fresh clone of commit
+`2557f6f` (run r29 in `runs/`, 8 threads, 1 h 50 min, 9.0 GB at most) built
+both levels from RTL to GDS and gave `wmc_tile` **SIGNOFF PASS** (27 checks)
+and `wmc_top` **SIGNOFF PASS** (30 checks) in whole runs with `--record`.
+Every own check passed: flat timing with every tile pin inside its budget,
+scan shift through all 35 chains, the target check with the routed tile at
+51.6 % of 52 +-2 %, the abstract's sensor opening, the four-state runs, the
+flat IR at 1.25 times the power-virus load both composed and analysed as one
+grid, the stand-alone hand-off constraints, which give all 24 worst slacks
+of the sign-off, and the probes (17 of 17). The run exited 0.
+`signoff run --release` on that build gave SIGNOFF PASS at both levels
+(tile 28 checks, top 31) with nothing open in them, and `make handoff`
+exited 0, so release 2.0 is commit `2557f6f`. Its layouts equal byte for
+byte those of commit `ff5c2e3` (run r28), which first carried release 2.0.
+`2557f6f` moves the hand-off timing sessions from the router's timer to
+OpenROAD, mends two probes and two report scripts, and changes no RTL,
+constraint, layout script or sign-off configuration. The figures below come
+from r28 and were reproduced by r29. The open item is a margin: the tile
+pins' hold budgets keep 4.0 ps (replies) and 9.6 ps (SM outputs) of their
+10 ps margin in the release build, though every pin meets its budget
+(`signoff/pending`; trials in run r30). The commits after `2557f6f` add the
+run records, excerpts and documents, and take the hand-off power probe's
+scopes from the probes recipe.
 
 ### What release 2.0 changes for chip integration
 
@@ -74,11 +74,12 @@ with its routed tile at 49.0 % against 52 +-2 %.
 
 ## Targets and results
 
-Each figure names the run in `runs/runs.csv` that gave it; r28 and r27 are
-of commit `ff5c2e3`, r24 of `e12134c`. The bench figures come from the
-sign-off command's bench check in r28, of the workload run (`test=workload`)
-or the rates run (`test=rates`). Two rows are open, each with its row in
-`signoff/pending`.
+Each figure names the run in `runs/runs.csv` that gave it; r29 is of
+commit `2557f6f`, r28 and r27 of `ff5c2e3` (the same layouts, so r28's
+figures stand for the release build), r24 of `e12134c`. The bench figures
+come from the sign-off command's bench check in r28, of the workload run
+(`test=workload`) or the rates run (`test=rates`). One row is open, with its
+row in `signoff/pending`.
 
 | Target (Specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -89,7 +90,7 @@ or the rates run (`test=rates`). Two rows are open, each with its row in
 | Tile pins within the tile's port budgets, flat | every pin | every pin; least margin 36.6 ps setup, 4.0 ps hold | flat timing in r28 | met |
 | Margins of the tile pins' budgets over the top builds | 35 ps setup, 10 ps hold | setup 36.6 ps; hold 4.0 ps (replies) and 9.6 ps (SM outputs) in the release build | r24, r28 | hold missed, pending |
 | Hold buffers in the block | at most 30,000 | 8,396 (8 x 855 + 1,556) | hold-classes on r28 | met |
-| Hand-off constraints against sign-off | 1 ps | 20 of 24 worst slacks within 0.27 ps; the tile's hold at SS and TT 1.23 and 1.40 ps lower in the router's timer, equal in OpenROAD | r28 | missed, pending |
+| Hand-off constraints against sign-off | 1 ps | 24 of 24 worst slacks equal to the sign-off's (0.000 ps) | r29 | met |
 | Warp interval times sort width | at most 32 | 4.00 x 8 = 32 | bench in r28, test=workload | met |
 | First-line latency | at most 16 cycles | 13 | bench in r28, test=workload | met |
 | Both cache ports busy under the power virus | every cycle | 100 % | bench in r28, test=workload | met |
@@ -119,21 +120,24 @@ or the rates run (`test=rates`). Two rows are open, each with its row in
   the half-step flag and `keep_q` of the beat sequencing
   (`wmc_tile_input.sv:87` and `:97`, used only at sort width 4).
 - The sign-off DRC runs on a sample of windows of each die. With further
-  seeds on the release 2.0 databases, 154 of the tile's 195 windows and
+  seeds on the release 2.0 databases, 170 of the tile's 195 windows and
   742 of the top's 1,944 have been checked, none with a judged marker
-  (run r27); the rest is not checked.
-- The hand-off timing sessions, which run in the router's timer, read the
-  tile's worst hold at SS and TT 1.23 and 1.40 ps lower than the sign-off,
-  over their 1 ps limit, so `make signoff` and `make handoff` exit 2 on this
-  release. OpenROAD reads the same hand-off files to the sign-off's figures,
-  so the files agree; the difference is the router's delay calculation on a
-  reply input net, not traced further (run r28, section 8; `signoff/pending`).
+  (runs r27 and r29); the rest is not checked.
 - The tile pins' hold budgets keep their 10 ps margin over the four builds
   they were taken from, but not over the release build: the replies keep
-  4.0 ps and the SM outputs 9.6 ps, since that build's tiles' clocks come up
-  to 1.1 ps after the spine's mean at FF (run r28, section 5). Every pin meets
-  its budget in flat timing. The item stands in `signoff/pending`; the
-  budgets were not derived again.
+  4.0 ps and the SM outputs 9.6 ps (run r28, section 5). The top repairs hold
+  at a tile pin against the tile's own need behind it, not against the
+  budget, and its check credits the clock path that the spine's reply
+  registers share with the tiles (10.3 ps at FF), which the budget does not
+  count. Every pin meets its budget in flat timing. Of five trials (run r30),
+  the best keeps every hold margin at 11.0 ps or more on the release tile
+  but leaves `sm_req_valid` 31.6 ps of its 35 ps setup margin, and had no
+  sign-off run; the item stands in `signoff/pending`.
+- The hand-off timing sessions run in OpenROAD with the clock gates' enable
+  condition lifted from a run-time copy of the sequential libraries. With
+  the kit's libraries as they are, OpenROAD leaves every register behind a
+  clock gate untimed in the `shift` mode, and the router's timer reads one
+  reply input's AO32 arc 11.4 ps short (Integration Notes, section 6).
 - Two clean builds of the release commit gave the same layout byte for byte,
   but build D of run r24, made step by step in a working tree from a commit
   with the same flow, constraints and RTL, had another top placement and no
