@@ -99,8 +99,10 @@ windows a draw and no judged marker (21,994 to 23,969 markers in rules that
 stock blocks break too). Of the 25 unchecked windows five lie on the south edge
 (columns 0 to 4 of line 0), ten at the north-west and north-east corners,
 three on the east edge and seven inside the core
-(``scripts/drc_windows.py --map``). No further top draw was made; the top stays at 742 of
-its 1,944 windows (run r27).
+(``scripts/drc_windows.py --map``). One more top draw (seed 33, four threads, 3,412 s) found
+131 new windows, so the whole run and three draws reach 873 of the top's
+1,944 windows (44.9 %, from 742), with no judged marker (295,119 markers in
+rules that stock blocks break too).
 
 5 Not run, open
 ===============
@@ -108,7 +110,7 @@ its 1,944 windows (run r27).
 - The tile pins' hold margins stay under 10 ps on two classes (replies
   4.0 ps, SM outputs 9.6 ps; run r28, section 5). Five trials are recorded
   in run r30; none was taken, and the item stays in ``signoff/pending``.
-- The draws leave 25 tile windows and 1,202 top windows unchecked.
+- The draws leave 25 tile windows and 1,071 top windows unchecked.
 - After the release commit, the hand-off power probe was changed to take
   its pin SAIF scopes from the probes recipe (commit ``ac9e50d``); ``make
   probes`` with that change passed 17 of 17 on this build (5 min 53 s). It

@@ -57,6 +57,6 @@ r28b,both,make signoff,ff5c2e3,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,clean clone a
 r28c,both,release,ff5c2e3,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,signoff run --release: tile SIGNOFF PASS (28 checks; on r28a's equal files) and top SIGNOFF PASS (31 checks; on r28b after a first run lost its activity step); make handoff exit 2 in 12 min on the hand-off hold alone (SAIF power within 0.22 %); release 2.0
 r27,both,DRC windows,ff5c2e3,8,,,,,,,,0,,drc check alone with seeds 31 to 39 on the release 2.0 tile (154 of 195 windows with the whole run) and 31 and 32 on the top (742 of 1944); no judged marker
 r29a,both,make signoff,2557f6f,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"clean clone at 8 threads: layout equal to r28's byte for byte; tile (27) and top (30) SIGNOFF PASS; every own check passes; hand-off constraints 24 of 24 equal to the sign-off in OpenROAD sessions; probes 17 of 17; exit 0; 1 h 50 min beside r30; 9.0 GB"
-r29c,wmc_tile,DRC windows,2557f6f,8,,,,,,,,0,,"drc check alone with seeds 40 to 46 on the equal layout of r28a: 170 of 195 tile windows with r27's runs; no judged marker"
+r29c,both,DRC windows,2557f6f,8,,,,,,,,0,,"drc check alone on the equal layout of r28a: tile seeds 40 to 46 (170 of 195 windows with r27's runs), top seed 33 (873 of 1944); no judged marker"
 r30,both,hold margin trials,2557f6f,8,,,,12.8,0,3.1,,,,"five builds with fast-view hold margins at tile inputs and repair allowances where the tiles' outputs are captured; T5 keeps every tile-pin hold margin at 11.0 ps or more on the release tile but sm_req_valid's setup margin at 31.6 ps; no sign-off run; not taken"
 r29b,both,release,2557f6f,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"signoff run --release on r29a's build: tile SIGNOFF PASS (28 checks; 40 min at -j 4) and top SIGNOFF PASS (31 checks; 57 min at -j 6); make handoff exit 0 in 23 min (hand-off constraints 24 of 24 equal; SAIF power within 0.22 %); release 2.0"

@@ -121,7 +121,7 @@ row in `signoff/pending`.
   (`wmc_tile_input.sv:87` and `:97`, used only at sort width 4).
 - The sign-off DRC runs on a sample of windows of each die. With further
   seeds on the release 2.0 databases, 170 of the tile's 195 windows and
-  742 of the top's 1,944 have been checked, none with a judged marker
+  873 of the top's 1,944 have been checked, none with a judged marker
   (runs r27 and r29); the rest is not checked.
 - The tile pins' hold budgets keep their 10 ps margin over the four builds
   they were taken from, but not over the release build: the replies keep
