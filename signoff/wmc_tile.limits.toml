@@ -33,9 +33,8 @@ uncertainty_ns = [0.008, 0.028]
 # Outline
 # --------------------------------------------------------------
 
-# Release 2.0, compact derivative: about 125.6 x 146.6 um, 51 to 53 %
-# utilization after routing with release 1.1's cells
+# Release 2.0 outline, kept by its ECO release 2.1: 125.604 x 146.610 um
 [[goal]]
 figure = "die_area_um2"
-min    = 18050.0
-max    = 18770.0
+min    = 18380.0
+max    = 18450.0

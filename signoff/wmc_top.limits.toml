@@ -86,9 +86,9 @@ max    = 16.0
 # Outline
 # --------------------------------------------------------------
 
-# Release 2.0, compact derivative: about 535.9 x 354.2 um, two rows of
-# four tiles of the tile band, spine, strips and channels as in 1.1
+# Release 2.0 outline, kept by its ECO release 2.1: 535.950 x 354.240 um,
+# two rows of four tiles on either side of the spine
 [[goal]]
 figure = "die_area_um2"
-min    = 186400.0
-max    = 193200.0
+min    = 189500.0
+max    = 190200.0
