@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include flow/rules.mk
+include eco/eco.mk
 
 .PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean hold-classes scan-links \
         flat-ir-grid clock-window port-hold-gap routed-hold
