@@ -392,10 +392,10 @@ cycle. Accesses work during the drain window.
 9.2 Register map
 ----------------
 
-``reg_addr`` is a word address. The registers are listed in the next table.
-Reads of unmapped addresses return 0, and writes to them and to read-only
-registers are ignored. Bits not listed read 0. Every register is in the core
-domain and is reset by the core reset.
+``reg_addr`` is a word address. The registers of release 2.1 are listed in the
+next table. Reads of unmapped addresses return 0, and writes to them and to
+read-only registers are ignored. Bits not listed read 0. Every register is in
+the core domain and is reset by the core reset.
 
 ========  ==============  ======  ==========  ==================================================
 Address   Name            Access  Reset       Contents
@@ -403,15 +403,24 @@ Address   Name            Access  Reset       Contents
 0x00      ENABLE          RW      0x000000FF  [7:0] tile enable mask
 0x01      STATUS          RO                  fields in the next table
 0x02      ERROR           RW1C    0           fields in the table after it
-0x10+i    WARPS_i         RO      0           warps taken by tile i (beat 3 taken in order)
-0x18+p    REQUESTS_p      RO      0           requests sent on cache port p
-0x1A+p    REPLIES_p       RO      0           sectors received on cache port p after the drain window
-0x1C      UNMATCHED       RO      0           sectors dropped as unmatched, all tiles
-0x1D      DROPPED         RO      0           beats dropped, all tiles
+0x03      REVISION        RO      0x00000201  [15:8] major release, [7:0] minor release
+0x10+i    WARPS_i         RO, WC  0           warps taken by tile i (beat 3 taken in order)
+0x18+p    REQUESTS_p      RO, WC  0           requests sent on cache port p
+0x1A+p    REPLIES_p       RO, WC  0           sectors received on cache port p after the drain window
+0x1C      UNMATCHED       RO, WC  0           sectors dropped as unmatched, all tiles
+0x1D      DROPPED         RO, WC  0           beats dropped, all tiles
 ========  ==============  ======  ==========  ==================================================
 
 The counters are 32 bits wide and wrap. An event is counted within 8 ``clk``
 cycles, and UNMATCHED and DROPPED add every tile that reports one in a cycle.
+A write of any value to a counter (WC) clears it. The written value is not
+stored, and the counter counts on from 0. An event more than 8 ``clk`` cycles
+before ``reg_req`` rises is cleared, an event after ``reg_ack`` rises is
+counted, and an event in between may be either. REVISION is a constant.
+
+Release 2.0 reads differently at two places. Its address 0x03 is unmapped and
+reads 0, and its counters ignore writes. Software tells the releases apart by
+REVISION, which is 0 on release 2.0.
 Clearing ENABLE bit i stops ``sm<i>_req_ready``. A warp that the tile has partly
 taken stays open until the bit is set again, and the tile's requests and
 returns go on.
@@ -478,4 +487,14 @@ reply or credit in a core reset or drain    Ignored, neither delivered nor count
 register access in the drain window         Served normally.
 RW1C clear and new error in one cycle       The bit stays set.
 events of several tiles in one cycle        DROPPED and UNMATCHED add them all.
+counter clear and an event of that counter  An event more than 8 ``clk`` cycles before ``reg_req`` rises is
+                                            cleared, one after ``reg_ack`` rises is counted, and one in
+                                            between is either cleared or counted.
+counter clear with a carry pending          The carry is cleared with the counter, which reads 0 and counts
+                                            on from there, whatever its low half held.
+counter clear and events of other counters  Only the written counter is cleared. The others count every
+                                            event.
+counter clear and a read of the counter     The handshake orders them. A read made after the clear returns
+                                            the events counted since the clear, under the window rule above.
+write to REVISION                           Ignored. REVISION reads 0x00000201.
 ==========================================  ==================================================================

@@ -390,6 +390,18 @@ dropped-beat bit in ERROR and counts into DROPPED, and ``event_unmatched`` sets
 its unmatched bit and counts into UNMATCHED. DROPPED and UNMATCHED add the
 number of tiles that pulse in a cycle. ``busy`` is shown in STATUS.
 
+In release 2.1 a write to a counter clears it. The access decodes one clear
+for each counter in the cycle in which the core makes the write, and the clear
+loads 0 into both halves and the registered carry at the next edge. An event
+that reaches the counter in that cycle is dropped with the old count, and so is
+a carry pending from the low half, so the counter reads 0 in the cycle after
+the clear whatever its low half held, and counts from there. For UNMATCHED and
+DROPPED the event that reaches the counter is the sum registered one cycle
+after the tiles' pulses. Because events reach the counters up to 8 cycles after
+they happen and the write crosses the register port's synchronizer, the
+interface states the clear as a window at the ports (Interface, section 9.2).
+REVISION (0x03) is a constant of the read path, 0x0201 in release 2.1.
+
 9 Clocks, resets and modes
 ==========================
 

@@ -127,3 +127,37 @@ $(ECO_TOP_BUILD)/$(TOP)_tt.lib $(ECO_TOP_BUILD)/$(TOP)_ff.lib: $(ECO_TOP_BUILD)/
 
 eco-views: $(ECO_TOP_BUILD)/$(TOP).lef $(ECO_TOP_BUILD)/$(TOP)_ss.lib $(ECO_TOP_BUILD)/$(TOP)_tt.lib \
     $(ECO_TOP_BUILD)/$(TOP)_ff.lib
+
+# --------------------------------------------------------------
+# Release signed
+# --------------------------------------------------------------
+
+# Release 2.1 signs the ECO's top on release 2.0's tile, and RELEASE=2.0
+# builds and signs release 2.0 alone
+RELEASE ?= 2.1
+
+ifeq ($(RELEASE),2.1)
+SIGNED_TOP_BUILD   := $(ECO_TOP_BUILD)
+SIGNED_TOP_CONFIG  := signoff/$(TOP)_eco.toml
+SIGNED_TOP_SIGNOFF := build/signoff/$(TOP)_eco
+layout: eco
+endif
+
+# --------------------------------------------------------------
+# Function of the patched sources
+# --------------------------------------------------------------
+
+.PHONY: eco-unit eco-model-test eco-function
+
+# The unit benches of the patched copy, each in a build folder of its own
+eco-unit: eco-sources
+	BUILD_DIR=$(abspath $(ECO_BUILD))/unit/front $(ECO_SRC)/tests/unit/front/run.sh
+	BUILD_DIR=$(abspath $(ECO_BUILD))/unit/tile $(ECO_SRC)/tests/unit/tile/run.sh
+	BUILD=$(abspath $(ECO_BUILD))/unit/spine $(ECO_SRC)/tests/unit/spine/run.sh
+
+eco-model-test: eco-sources
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+# Lock, design, bench, coverage and mutants of the ECO's configuration
+eco-function: eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.function
