@@ -33,7 +33,7 @@ PORT_PATH = "u_spine.u_register_port"
 RESET_PATH = "u_spine.u_core_reset_sync"
 
 INVERTER = "INVx1_ASAP7_75t_R"
-CLEAR_GATE = "AND2x2_ASAP7_75t_R"
+CLEAR_GATE = "AND2x2_ASAP7_75t_L"
 READ_GATE = "OR2x2_ASAP7_75t_R"
 OR5 = "OR5x1_ASAP7_75t_R"
 AND5 = "AND5x1_ASAP7_75t_R"
@@ -121,11 +121,19 @@ def build_patch(instances):
     patch.cell("eco_request_sync_inv", INVERTER, {"A": request_sync_n, "Y": request_sync})
     ack_core = patch.net("eco_ack_core")
     patch.cell("eco_ack_core_inv", INVERTER, {"A": ack_core_n, "Y": ack_core})
+    # Each held address flop takes one new load, an inverter, and a second
+    # inverter gives the complement. Legs hung on the flops' own outputs
+    # slowed the register read path by up to 47 ps at SS.
     address = []
     for bit in range(6):
         net = patch.net(f"eco_address_{bit}")
         patch.cell(f"eco_address_{bit}_inv", INVERTER, {"A": address_n[bit], "Y": net})
         address.append(net)
+    address_n = []
+    for bit in range(6):
+        net = patch.net(f"eco_address_n_{bit}")
+        patch.cell(f"eco_address_n_{bit}_inv", INVERTER, {"A": address[bit], "Y": net})
+        address_n.append(net)
 
     # No write into the counters' block, 0x10 to 0x1F
     counter_write_n = patch.net("eco_counter_write_n")
