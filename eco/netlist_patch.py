@@ -35,6 +35,7 @@ RESET_PATH = "u_spine.u_core_reset_sync"
 INVERTER = "INVx1_ASAP7_75t_R"
 CLEAR_GATE = "AND2x2_ASAP7_75t_L"
 READ_GATE = "OR2x2_ASAP7_75t_R"
+CLEAR_BUFFER = "BUFx4_ASAP7_75t_R"
 OR5 = "OR5x1_ASAP7_75t_R"
 AND5 = "AND5x1_ASAP7_75t_R"
 AND4 = "AND4x1_ASAP7_75t_R"
@@ -141,7 +142,7 @@ def build_patch(instances):
                                              "D": address[5], "E": address_n[4], "Y": counter_write_n})
 
     # Each leg is the complement of the address bit that the counter needs
-    patch.gap("Counter clears, active low")
+    patch.gap("Counter clears, active low, each buffered for the two halves")
     clear_n = []
     for index in range(COUNTERS):
         low_bits = (COUNTER_BASE + index) & 0xF
@@ -149,7 +150,12 @@ def build_patch(instances):
         net = patch.net(f"eco_clear_n_{index}")
         patch.cell(f"eco_clear_{index}_or", OR5, {"A": counter_write_n, "B": legs[3], "C": legs[2],
                                                   "D": legs[1], "E": legs[0], "Y": net})
-        clear_n.append(net)
+        halves = {}
+        for half in ("low", "high"):
+            buffered = patch.net(f"eco_clear_n_{index}_{half}")
+            patch.cell(f"eco_clear_{index}_{half}_buf", CLEAR_BUFFER, {"A": net, "Y": buffered})
+            halves[half] = buffered
+        clear_n.append(halves)
 
     patch.gap("Clear gates at the counter flops' D pins")
     counter_flops = []
@@ -164,7 +170,9 @@ def build_patch(instances):
         sys.exit(f"netlist_patch: {len(counter_flops)} counter flops, {expected} expected")
     for index, half, bit, name, d_net in sorted(counter_flops):
         gated = patch.net(f"eco_{half}_{bit}_d")
-        patch.cell(f"eco_{half}_{bit}_clear", CLEAR_GATE, {"A": d_net, "B": clear_n[index], "Y": gated})
+        # The carry shares the low half's buffer, so each buffer drives 16 or 17 gates
+        buffered = clear_n[index]["high" if half == "high" else "low"]
+        patch.cell(f"eco_{half}_{bit}_clear", CLEAR_GATE, {"A": d_net, "B": buffered, "Y": gated})
         patch.rewire(name, "D", gated)
 
     patch.gap("REVISION read leg: access at address 0x03")
