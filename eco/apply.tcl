@@ -366,8 +366,14 @@ check_placement -verbose -report_file_name $reports/eco_placement.rpt
 # The router moves wires that stand in its way, the clock trunks too,
 # whatever their wire type. Every net that the patch does not touch is
 # held as special wiring meanwhile, which the router takes as fixed metal.
-set held [hold_wiring $hold_nets]
-puts "held: [llength $hold_nets] nets"
+set clock_nets {}
+foreach net $hold_nets {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+set held [hold_wiring $hold_nets $clock_nets]
+puts "held: [llength $hold_nets] nets, [llength $clock_nets] of them clock nets kept a track clear"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2 $m2_adjustment

@@ -7,10 +7,15 @@
 # neither routes nor moves. Release puts the very same wire back. The
 # boxes take a shape type other than NONE, so that they are read at
 # their drawn size and not extended by half a width at each end.
-proc hold_wiring {nets} {
+# Wires of the nets in clear_nets are held one routing pitch wider on
+# each side, which keeps the new wires a track away from them. Used for
+# the clock nets, whose coupling to new wires beside the clock root cost
+# 0.9 ps of setup at the SS input ports.
+proc hold_wiring {nets {clear_nets {}}} {
     set shape [odb::dbShape]
     set held {}
     foreach net $nets {
+        set clear [expr {$net in $clear_nets}]
         set wire [$net getWire]
         set swire [odb::dbSWire_create $net ROUTED]
         set iterator [odb::dbWireShapeItr]
@@ -23,8 +28,19 @@ proc hold_wiring {nets} {
                     [expr {[$shape xMin] - [$outline xMin]}] \
                     [expr {[$shape yMin] - [$outline yMin]}] COREWIRE
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
+                set layer [$shape getTechLayer]
+                set x_clear 0
+                set y_clear 0
+                if {$clear} {
+                    if {[$layer getDirection] eq "HORIZONTAL"} {
+                        set y_clear [$layer getPitch]
+                    } else {
+                        set x_clear [$layer getPitch]
+                    }
+                }
+                odb::dbSBox_create $swire $layer \
+                    [expr {[$shape xMin] - $x_clear}] [expr {[$shape yMin] - $y_clear}] \
+                    [expr {[$shape xMax] + $x_clear}] [expr {[$shape yMax] + $y_clear}] COREWIRE
             }
         }
         $wire detach
