@@ -20,10 +20,11 @@ fail() {
 # Window of the sign-off power check
 # --------------------------------------------------------------
 
+config=${ACTIVITY_CONFIG:-signoff/wmc_top.toml}
 read -r from_ns to_ns < <(python3 -c '
-import tomllib
-power = tomllib.load(open("signoff/wmc_top.toml", "rb"))["power"]
-print(power["from_ns"], power["to_ns"])') || fail "no [power] window in signoff/wmc_top.toml"
+import sys, tomllib
+power = tomllib.load(open(sys.argv[1], "rb"))["power"]
+print(power["from_ns"], power["to_ns"])' "$config") || fail "no [power] window in $config"
 run_plusargs="+verilator+seed+1 +test=workload +period_ns=0.943"
 
 # --------------------------------------------------------------
@@ -37,7 +38,8 @@ libs=$(echo 'source flow/common/platform.tcl; puts [platform_libs TT]' | tclsh)
 python3 scripts/cell_models.py --out "$out/cells.sv" $(printf -- '--lib %s ' $libs) \
   "$top_netlist" "$tile_netlist" || fail "cell models"
 
-mapfile -t bench < <(grep -v -e '^//' -e '^$' tb/bench.f)
+sources=${ACTIVITY_SOURCES:-.}
+mapfile -t bench < <(grep -v -e '^//' -e '^$' "$sources/tb/bench.f" | sed "s|^|$sources/|")
 poppy verilate --cc --exe --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 \
   --top-module wmc_tb -Mdir "$out/obj" -o wmc_activity \

@@ -15,10 +15,12 @@ mkdir -p "$out"
 # File list
 # --------------------------------------------------------------
 
+# FOUR_STATE_SOURCES may name a patched copy of design.json, rtl, tb and tests
+sources=${FOUR_STATE_SOURCES:-.}
 list=$out/files.f
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$list"
-ls tests/models/*.sv >> "$list"
-grep -v '^//' tb/bench.f >> "$list"
+python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$sources" > "$list"
+ls "$sources"/tests/models/*.sv >> "$list"
+grep -v '^//' "$sources/tb/bench.f" | sed "s|^|$sources/|" >> "$list"
 
 # --------------------------------------------------------------
 # Runs: from X, and from two random start states
