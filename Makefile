@@ -10,7 +10,7 @@ include flow/rules.mk
 include eco/eco.mk
 
 .PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean hold-classes scan-links \
-        flat-ir-grid clock-window port-hold-gap routed-hold
+        flat-ir-grid clock-window port-hold-gap routed-hold prerequisites
 
 all: layout handoff
 
@@ -89,7 +89,7 @@ own-checks:
 
 own-flat-timing:
 	$(call verdict_start,flat-timing)
-	tools/flat_timing.sh
+	$(FLAT_TOP_FILES) tools/flat_timing.sh
 	$(call verdict_pass,flat-timing)
 
 own-scan-tile:
@@ -99,22 +99,22 @@ own-scan-tile:
 
 own-scan-top:
 	$(call verdict_start,scan-top)
-	scripts/scan_shift.sh $(TOP)
+	TOP_NETLIST=$(SIGNED_TOP_BUILD)/7_final.v scripts/scan_shift.sh $(TOP)
 	$(call verdict_pass,scan-top)
 
 own-targets:
 	$(call verdict_start,targets)
-	python3 scripts/check_targets.py
+	python3 scripts/check_targets.py --top-netlist $(SIGNED_TOP_BUILD)/7_final.v --top-def $(SIGNED_TOP_BUILD)/7_final.def
 	$(call verdict_pass,targets)
 
 own-abstract:
 	$(call verdict_start,abstract)
-	python3 scripts/check_abstract.py $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/7_final.def
+	python3 scripts/check_abstract.py $(SIGNED_TOP_BUILD)/$(TOP).lef $(SIGNED_TOP_BUILD)/7_final.def
 	$(call verdict_pass,abstract)
 
 own-four-state:
 	$(call verdict_start,four-state)
-	$(FOUR_STATE_COMMAND)
+	FOUR_STATE_SOURCES=$(SIGNED_SOURCES) $(FOUR_STATE_COMMAND)
 	$(call verdict_pass,four-state)
 
 # Each own check on a bad input; reads the results of make signoff. The
@@ -123,7 +123,8 @@ own-four-state:
 probes:
 	$(call verdict_start,probes)
 	FLAT_GRID_LAYOUT_COMMAND='$(LAYOUT_COMMAND)' HANDOFF_TILE_SCOPE=$(HANDOFF_TILE_SCOPE) \
-	    HANDOFF_TOP_SCOPE=$(HANDOFF_TOP_SCOPE) tests/cases/probes.sh
+	    HANDOFF_TOP_SCOPE=$(HANDOFF_TOP_SCOPE) PROBE_TOP=$(SIGNED_TOP_BUILD) PROBE_TOP_SIGNOFF=$(SIGNED_TOP_SIGNOFF) \
+	    PROBE_ACTIVITY=$(ACTIVITY_BUILD) tests/cases/probes.sh
 	$(call verdict_pass,probes)
 
 # Static IR of the block as one grid, the tiles' cells, rails and straps
@@ -142,8 +143,9 @@ flat-ir-grid: $(ACTIVITY_BUILD)/wmc_top.saif
 	@mkdir -p $(FLAT_GRID_OUT)
 	/usr/bin/time -v -o $(FLAT_GRID_OUT)/time.txt python3 scripts/flat_grid_ir.py \
 	    --layout-command '$(LAYOUT_COMMAND)' --solve-command '$(FLAT_GRID_SOLVER)' \
-	    --threads $(THREADS) --minutes $(FLAT_GRID_MINUTES) \
-	    --out $(FLAT_GRID_OUT) $(FLAT_GRID_FLAGS); \
+	    --threads $(THREADS) --minutes $(FLAT_GRID_MINUTES) --top-def $(SIGNED_TOP_BUILD)/7_final.def \
+	    --sources $(SIGNED_TOP_BUILD)/bump_sources.toml --top-signoff $(SIGNED_TOP_SIGNOFF) \
+	    --saif $(ACTIVITY_BUILD)/wmc_top.saif --out $(FLAT_GRID_OUT) $(FLAT_GRID_FLAGS); \
 	    status=$$?; grep -E 'Elapsed|Maximum resident' $(FLAT_GRID_OUT)/time.txt; exit $$status
 
 # --------------------------------------------------------------
@@ -161,7 +163,8 @@ SIGNOFF_VERDICTS = signoff-tile signoff-top $(OWN_CHECKS) flat-ir flat-ir-grid h
 
 .PHONY: signoff-tile signoff-top flat-ir flat-ir-grid-step signoff-handoff-timing flat-ir-grid
 
-signoff: layout
+# The prerequisites are checked before the layout starts, also under -j
+signoff: prerequisites .WAIT layout
 	@rm -rf $(VERDICTS)
 	@$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_STEPS) || true
 	$(call verdict_summary,make signoff:,$(SIGNOFF_VERDICTS))
@@ -173,12 +176,12 @@ signoff-tile:
 
 signoff-top:
 	$(call verdict_start,signoff-top)
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	signoff run $(SIGNED_TOP_CONFIG) $(SIGNOFF_FLAGS)
 	$(call verdict_pass,signoff-top)
 
 flat-ir:
 	$(call verdict_start,flat-ir)
-	python3 scripts/flat_ir.py
+	python3 scripts/flat_ir.py --top-ir $(SIGNED_TOP_SIGNOFF)/ir --top-def $(SIGNED_TOP_BUILD)/7_final.def
 	$(call verdict_pass,flat-ir)
 
 flat-ir-grid-step:
@@ -190,6 +193,29 @@ signoff-handoff-timing:
 	$(call verdict_start,handoff-timing)
 	$(MAKE) --no-print-directory handoff-timing
 	$(call verdict_pass,handoff-timing)
+
+# --------------------------------------------------------------
+# Prerequisites of make signoff
+# --------------------------------------------------------------
+
+# Commands and Python modules that the layout, the whole runs and the own
+# checks call. Each missing one is named, and any fails the target.
+SIGNOFF_COMMANDS := signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIV_TOOL) verilator openroad yosys tclsh \
+                    patch /usr/bin/time
+SIGNOFF_MODULES  := numpy matplotlib PIL tomllib pytest
+
+prerequisites:
+	@missing=0; \
+	for command in $(SIGNOFF_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "missing command $$command"; missing=$$((missing + 1)); }; \
+	done; \
+	for module in $(SIGNOFF_MODULES); do \
+	    python3 -c "import $$module" 2> /dev/null \
+	        || { echo "missing Python module $$module of $$(command -v python3)"; missing=$$((missing + 1)); }; \
+	done; \
+	$(PYTHON_EXE) -c 'import klayout.db' 2> /dev/null \
+	    || { echo "missing Python module klayout of $(PYTHON_EXE)"; missing=$$((missing + 1)); }; \
+	[ $$missing -eq 0 ] || { echo "prerequisites: $$missing missing"; exit 1; }
 
 # --------------------------------------------------------------
 # Grids before the IR fixes
@@ -234,11 +260,11 @@ ir-before-timing: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
 
 # Hold buffers of each routed level by class, with the slack that each
 # class had before repair, in the levels' reports folders
-hold-classes: $(TILE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
+hold-classes: $(TILE_BUILD)/7_final.odb $(SIGNED_TOP_BUILD)/7_final.odb
 	HOLD_LEVEL=$(TILE) FLOW_INPUT=$(TILE_BUILD)/7_final FLOW_SDC=$(TILE_SDC) \
 	    HOLD_REPORT=$(TILE_BUILD)/reports/hold_classes.rpt $(LAYOUT_COMMAND) scripts/hold_classes.tcl
-	HOLD_LEVEL=$(TOP) $(TOP_ENV) FLOW_INPUT=$(TOP_BUILD)/7_final FLOW_SDC=$(TOP_SDC) \
-	    HOLD_REPORT=$(TOP_BUILD)/reports/hold_classes.rpt $(LAYOUT_COMMAND) scripts/hold_classes.tcl
+	HOLD_LEVEL=$(TOP) $(TOP_ENV) FLOW_INPUT=$(SIGNED_TOP_BUILD)/7_final FLOW_SDC=$(TOP_SDC) \
+	    HOLD_REPORT=$(SIGNED_TOP_BUILD)/reports/hold_classes.rpt $(LAYOUT_COMMAND) scripts/hold_classes.tcl
 
 # --------------------------------------------------------------
 # Scan-link hold offsets
@@ -252,7 +278,7 @@ SCAN_LINKS := build/own_checks/scan_links
 scan-links:
 	mkdir -p $(SCAN_LINKS)
 	for view in flat extracted global placement; do \
-	    SCAN_LINK_VIEW=$$view SCAN_LINK_OUT=$(SCAN_LINKS)/$$view.txt \
+	    SCAN_LINK_VIEW=$$view SCAN_LINK_OUT=$(SCAN_LINKS)/$$view.txt $(FLAT_TOP_FILES) \
 	        $(LAYOUT_COMMAND) scripts/scan_link_slacks.tcl > $(SCAN_LINKS)/$$view.log 2>&1 || exit 1; \
 	done
 	python3 scripts/scan_link_offsets.py --folder $(SCAN_LINKS) > $(SCAN_LINKS)/offsets.txt; \
@@ -273,15 +299,17 @@ define hold_views
 	    IFS=. read -r view reading mode corner <<< "$$session"; \
 	    rm -f $(HOLD_VIEWS)/$$session.txt; \
 	    HOLD_VIEW=$$view HOLD_READING=$$reading HOLD_MODE=$$mode HOLD_CORNER=$$corner \
-	        HOLD_OUT=$(HOLD_VIEWS)/$$session.txt $(LAYOUT_COMMAND) scripts/hold_views.tcl \
+	        HOLD_OUT=$(HOLD_VIEWS)/$$session.txt HOLD_TOP_LAYOUT=$(SIGNED_TOP_BUILD) $(FLAT_TOP_FILES) \
+	        $(LAYOUT_COMMAND) scripts/hold_views.tcl \
 	        > $(HOLD_VIEWS)/$$session.log 2>&1 || { tail -5 $(HOLD_VIEWS)/$$session.log; exit 1; }; \
 	done
 endef
 
-# Each tile's mean register clock arrival against the spine's, flat
+# Each tile's mean register clock arrival against the spine's, flat. The
+# estimate is the flow's clock tree report, since an ECO keeps the tree.
 clock-window:
 	$(call hold_views,flat.corner.func.SS flat.corner.func.FF)
-	python3 scripts/hold_views.py --folder $(HOLD_VIEWS) clock-window
+	python3 scripts/hold_views.py --folder $(HOLD_VIEWS) clock-window --estimate $(TOP_BUILD)/reports/cts_tile_clocks.rpt
 
 # Hold slack at FF from the top's cache and scan inputs, the top alone
 # minus flat, against the top's port hold allowance
@@ -307,9 +335,9 @@ clean:
 # routed top stays under 300 kB.
 PICTURE_RESOLUTION ?= 0.5
 
-doc/images/top_route.png: $(TOP_BUILD)/7_final.odb scripts/layout_picture.tcl
+doc/images/top_route.png: $(SIGNED_TOP_BUILD)/7_final.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/7_final.def PICTURE_LEFS="$(TOP_MACRO_LEFS)" \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SIGNED_TOP_BUILD)/7_final.def PICTURE_LEFS="$(TOP_MACRO_LEFS)" \
 	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$@ openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Static IR maps of both rails, for the tile and flat across the block. Each
@@ -331,8 +359,8 @@ IR_FLAT_RUN_before ?= run r26
 IR_TILE_IR_after  ?= build/signoff/$(TILE)/ir
 IR_TILE_DEF_after ?= $(TILE_BUILD)/7_final.def
 IR_TILE_LEF_after ?= $(TILE_BUILD)/$(TILE).lef
-IR_TOP_IR_after   ?= build/signoff/$(TOP)/ir
-IR_TOP_DEF_after  ?= $(TOP_BUILD)/7_final.def
+IR_TOP_IR_after   ?= $(SIGNED_TOP_SIGNOFF)/ir
+IR_TOP_DEF_after  ?= $(SIGNED_TOP_BUILD)/7_final.def
 IR_SOURCES_after  ?= signoff/$(TOP).sources.toml
 IR_TILE_RUN_after ?= run r28
 IR_FLAT_RUN_after ?= run r28

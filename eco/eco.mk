@@ -12,19 +12,27 @@ ECO_RTL        = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(
 
 .PHONY: eco-sources eco-synth eco-start eco-patch eco-layout eco-gds eco-views eco
 
-eco: eco-gds eco-views $(ECO_TOP_BUILD)/bump_sources.toml
+eco: eco-synth eco-gds eco-views $(ECO_TOP_BUILD)/bump_sources.toml
 
 # --------------------------------------------------------------
 # Patched copy of the sources
 # --------------------------------------------------------------
 
 # The RTL, bench, unit benches and reference model of release 2.0 stay as
-# they are, and the patches apply to a fresh copy on every call
-eco-sources:
+# they are, and the patches apply to a fresh copy whenever a patch or a
+# patched file changes
+ECO_SOURCE_FILES := design.json $(sort $(shell find rtl tb tests model -type f -not -name '*.pyc' 2> /dev/null))
+
+$(ECO_BUILD)/digests/sources: $(ECO_PATCHES) $(ECO_SOURCE_FILES) FORCE
+	$(call digest,$(ECO_PATCHES))
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/digests/sources
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r design.json rtl tb tests model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+
+eco-sources: $(ECO_SRC)/design.json
 
 # --------------------------------------------------------------
 # Synthesis of the patched RTL, the reference of equivalence
@@ -33,8 +41,7 @@ eco-sources:
 $(ECO_BUILD)/digests/synth: $(ECO_PATCHES) $(TILE_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/platform.tcl FORCE
 	$(call digest,$(SYNTH_TOOL))
 
-$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/digests/synth
-	$(MAKE) --no-print-directory eco-sources
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/digests/synth $(ECO_SRC)/design.json
 	$(call run_stage,synth,SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	    SYNTH_BLACKBOXES=$(TILE) SYNTH_OUT=$(ECO_BUILD)/synth SYNTH_PLATFORM=flow/common/platform.tcl \
 	    $(SYNTH_COMMAND),$(ECO_BUILD))
@@ -140,6 +147,7 @@ ifeq ($(RELEASE),2.1)
 SIGNED_TOP_BUILD   := $(ECO_TOP_BUILD)
 SIGNED_TOP_CONFIG  := signoff/$(TOP)_eco.toml
 SIGNED_TOP_SIGNOFF := build/signoff/$(TOP)_eco
+SIGNED_SOURCES     := $(ECO_SRC)
 layout: eco
 endif
 

@@ -338,6 +338,26 @@ $(TOP)-views: $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/$(TOP)_ss.lib $(TOP_BUILD)/$(
 # Hand-off
 # --------------------------------------------------------------
 
+# Top that the hand-off, the measurements and the steps of make signoff
+# after its whole runs read: the flow's, unless these name another routed
+# top, its sign-off configuration and its whole run's folder
+SIGNED_TOP_BUILD   ?= $(TOP_BUILD)
+SIGNED_TOP_CONFIG  ?= signoff/$(TOP).toml
+SIGNED_TOP_SIGNOFF ?= build/signoff/$(TOP)
+SIGNED_SOURCES     ?= .
+SIGNED_TOP_VIEWS    = $(addprefix $(SIGNED_TOP_BUILD)/,$(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib)
+
+# A makefile read after this one may still choose the top, so the rules
+# below write its files in their prerequisites as $$(...), which make
+# expands once every makefile is read
+.SECONDEXPANSION:
+
+# Netlist and parasitics of that top in the flat sessions, unless the
+# environment names others, as the probes do
+FLAT_TOP_NETLIST ?= $(SIGNED_TOP_BUILD)/7_final.v
+FLAT_TOP_SPEF    ?= $(SIGNED_TOP_BUILD)/7_final.spef
+FLAT_TOP_FILES    = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
+
 # GDS, abstract, a timing view and SPEF for each corner, netlist, a
 # stand-alone SDC for each mode and corner and the power-virus SAIF, for
 # each level in one folder, and the timing reports of both levels and of
@@ -357,7 +377,7 @@ HANDOFF_TOP_SCOPE  := TOP/wmc_tb/dut
 # Sign-off runs that the hand-off timing and power are compared with, one folder a
 # level, by default those of make signoff
 HANDOFF_SIGNOFF_TILE ?= build/signoff/$(TILE)
-HANDOFF_SIGNOFF_TOP  ?= build/signoff/$(TOP)
+HANDOFF_SIGNOFF_TOP  ?= $(SIGNED_TOP_SIGNOFF)
 
 # Parasitics and stand-alone constraints are written by OpenROAD, the
 # sign-off's own timer, so that its extraction and its choice of the
@@ -402,9 +422,16 @@ define handoff_activity
 	    --scope $(4) --out $(HANDOFF)/$(1)/$(1).pins.saif
 endef
 
-$(ACTIVITY_BUILD)/wmc_top.saif: $(TILE_BUILD)/7_final.v $(TOP_BUILD)/7_final.v tb/wmc_activity.cpp \
-        scripts/cell_models.py scripts/saif_window.py signoff/wmc_top.toml $(ACTIVITY_COMMAND) $(wildcard tb/*.sv)
-	THREADS=$(THREADS) ACTIVITY_OUT=$(ACTIVITY_BUILD) $(ACTIVITY_COMMAND)
+# Redone on content, and when another top is signed, so that the SAIF of
+# one top is never taken for the other's
+$(ACTIVITY_BUILD)/digests/activity: $(TILE_BUILD)/7_final.v $$(SIGNED_TOP_BUILD)/7_final.v tb/wmc_activity.cpp \
+        scripts/cell_models.py scripts/saif_window.py $$(SIGNED_TOP_CONFIG) $(ACTIVITY_COMMAND) $(wildcard tb/*.sv) \
+        $(wildcard eco/*.patch) FORCE
+	$(call digest,$(SIGNED_TOP_BUILD) $(SIGNED_TOP_CONFIG) $(SIGNED_SOURCES))
+
+$(ACTIVITY_BUILD)/wmc_top.saif: $(ACTIVITY_BUILD)/digests/activity
+	THREADS=$(THREADS) ACTIVITY_OUT=$(ACTIVITY_BUILD) ACTIVITY_TOP_NETLIST=$(SIGNED_TOP_BUILD)/7_final.v \
+	    ACTIVITY_CONFIG=$(SIGNED_TOP_CONFIG) ACTIVITY_SOURCES=$(SIGNED_SOURCES) $(ACTIVITY_COMMAND)
 
 # Setup and hold at every corner in every mode, one session a level, mode
 # and corner, each reading only the level's hand-off files, then the worst
@@ -438,13 +465,13 @@ HANDOFF_POWER_COMMAND = mkdir -p $(HANDOFF_POWER); \
 
 .PHONY: handoff-power
 
-handoff: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(ACTIVITY_BUILD)/wmc_top.saif
+handoff: $(TILE)-gds $(TILE)-views $$(SIGNED_TOP_VIEWS) $(ACTIVITY_BUILD)/wmc_top.saif
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_views,$(TILE),$(TILE_BUILD))
-	$(call handoff_views,$(TOP),$(TOP_BUILD))
+	$(call handoff_views,$(TOP),$(SIGNED_TOP_BUILD))
 	$(call handoff_activity,$(TILE),$(TILE_BUILD),TOP/wmc_tb/dut/u_tile_0 to TOP/wmc_tb/dut/u_tile_7,$(HANDOFF_TILE_SCOPE))
-	$(call handoff_activity,$(TOP),$(TOP_BUILD),TOP/wmc_tb/dut,$(HANDOFF_TOP_SCOPE))
-	$(call handoff_timing,FLAT_TIMING_OUT=$(HANDOFF)/timing/flat_logs FLAT_REPORTS=$(HANDOFF)/timing \
+	$(call handoff_activity,$(TOP),$(SIGNED_TOP_BUILD),TOP/wmc_tb/dut,$(HANDOFF_TOP_SCOPE))
+	$(call handoff_timing,$(FLAT_TOP_FILES) FLAT_TIMING_OUT=$(HANDOFF)/timing/flat_logs FLAT_REPORTS=$(HANDOFF)/timing \
 	    THREADS=$(THREADS) tools/flat_timing.sh || status=1; \
 	    { $(HANDOFF_POWER_COMMAND); } || status=1;)
 
@@ -454,10 +481,10 @@ handoff-power:
 
 # The views, constraints and timing of the hand-off without the SAIF, whose
 # workload run takes the longest
-handoff-timing: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views
+handoff-timing: $(TILE)-gds $(TILE)-views $$(SIGNED_TOP_VIEWS)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_views,$(TILE),$(TILE_BUILD))
-	$(call handoff_views,$(TOP),$(TOP_BUILD))
+	$(call handoff_views,$(TOP),$(SIGNED_TOP_BUILD))
 	$(call handoff_timing)
 
 $(TOP)-check: $(TOP_BUILD)/4_place.odb

@@ -85,8 +85,12 @@ if {$view eq "flat"} {
     }
 } else {
     set level    wmc_$view
-    set database [require [setting HOLD_DATABASE build/$level/7_final.odb]]
-    set spef     [require [setting HOLD_SPEF     build/$level/7_final.spef]]
+    set layout   build/$level
+    if {$view eq "top"} {
+        set layout [setting HOLD_TOP_LAYOUT $layout]
+    }
+    set database [require [setting HOLD_DATABASE $layout/7_final.odb]]
+    set spef     [require [setting HOLD_SPEF     $layout/7_final.spef]]
     set sdc      [require constraints/$level.$mode.sdc]
     set sources  "$database, $spef"
     set tile_views {}

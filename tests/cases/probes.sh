@@ -15,6 +15,14 @@ THREADS=${THREADS:-4}
 rm -rf "$BUILD"
 mkdir -p "$BUILD"
 
+# Results of the top that make signoff signed, those of the flow unless
+# make probes names others. The sign-off runs are those of make signoff
+# unless PROBE_SIGNOFF names another folder of them.
+top=${PROBE_TOP:-build/wmc_top}
+signoff=${PROBE_SIGNOFF:-build/signoff}
+top_signoff=${PROBE_TOP_SIGNOFF:-$signoff/wmc_top}
+activity=${PROBE_ACTIVITY:-build/activity}
+
 passed=0
 failed=0
 
@@ -76,6 +84,8 @@ expect_fail abstract_strap 'OBS on M8 .* over the keep-out' python3 scripts/chec
 # Layout targets
 # --------------------------------------------------------------
 
+targets=(python3 scripts/check_targets.py --top-netlist "$top/7_final.v" --top-def "$top/7_final.def")
+
 # Utilization: the tile's rows cut by a tenth
 python3 - build/wmc_tile/7_final.def "$BUILD/tile_rows.def" <<'PYTHON'
 import re, sys
@@ -86,10 +96,10 @@ if rows:
     open(sys.argv[2], "w").write(text)
 PYTHON
 made utilization "$BUILD/tile_rows.def" && \
-    expect_fail utilization '^MISS  utilization' python3 scripts/check_targets.py --tile-def "$BUILD/tile_rows.def"
+    expect_fail utilization '^MISS  utilization' "${targets[@]}" --tile-def "$BUILD/tile_rows.def"
 
 # Channels: tile 1 moved 1 um east
-python3 - build/wmc_top/7_final.def "$BUILD/top_channel.def" <<'PYTHON'
+python3 - "$top/7_final.def" "$BUILD/top_channel.def" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 move = lambda found: f"{found.group(1)}{int(found.group(2)) + 1000}{found.group(3)}"
@@ -98,12 +108,12 @@ if moved == 1:
     open(sys.argv[2], "w").write(text)
 PYTHON
 made channels "$BUILD/top_channel.def" && \
-    expect_fail channels '^MISS  channels' python3 scripts/check_targets.py --top-def "$BUILD/top_channel.def"
+    expect_fail channels '^MISS  channels' "${targets[@]}" --top-def "$BUILD/top_channel.def"
 
 # SLVT share: every RVT cell of the tile swapped for SLVT
 sed -E 's/^(\s*[A-Za-z0-9]+)_ASAP7_75t_R(\s)/\1_ASAP7_75t_SL\2/' build/wmc_tile/7_final.v > "$BUILD/tile_slvt.v"
 made slvt "$BUILD/tile_slvt.v" && \
-    expect_fail slvt '^MISS  SLVT share' python3 scripts/check_targets.py --tile-netlist "$BUILD/tile_slvt.v"
+    expect_fail slvt '^MISS  SLVT share' "${targets[@]}" --tile-netlist "$BUILD/tile_slvt.v"
 
 # Outline: each level's die one site (54 nm) wider than the fixed outline
 python3 - build/wmc_tile/4_place.def "$BUILD/tile_outline.def" <<'PYTHON'
@@ -116,7 +126,10 @@ if moved == 1:
 PYTHON
 made tile_outline "$BUILD/tile_outline.def" && \
     expect_fail tile_outline '^MISS  outline' python3 scripts/check_floorplan.py wmc_tile "$BUILD/tile_outline.def"
-python3 - build/wmc_top/4_place.def "$BUILD/top_outline.def" <<'PYTHON'
+# An ECO writes no placement, so its routed DEF stands in
+top_placement=$top/4_place.def
+[ -s "$top_placement" ] || top_placement=$top/7_final.def
+python3 - "$top_placement" "$BUILD/top_outline.def" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 wider = lambda found: f"{found.group(1)}{int(found.group(2)) + 54}{found.group(3)}"
@@ -147,7 +160,7 @@ made scan_shift "$BUILD/tile_broken_chain.v" && \
 # Flat timing: every capacitance of the top's parasitics times 20
 # --------------------------------------------------------------
 
-python3 - build/wmc_top/7_final.spef "$BUILD/top_heavy.spef" <<'PYTHON'
+python3 - "$top/7_final.spef" "$BUILD/top_heavy.spef" <<'PYTHON'
 import sys
 section = None
 with open(sys.argv[1]) as spef, open(sys.argv[2] + ".part", "w") as out:
@@ -164,7 +177,8 @@ import os
 os.rename(sys.argv[2] + ".part", sys.argv[2])
 PYTHON
 made flat_timing "$BUILD/top_heavy.spef" && \
-    expect_fail flat_timing 'FLAT TIMING FAIL: func setup at SS' env FLAT_CORNER=SS FLAT_MODE=func FLAT_TOP_SPEF="$BUILD/top_heavy.spef" \
+    expect_fail flat_timing 'FLAT TIMING FAIL: func setup at SS' env FLAT_CORNER=SS FLAT_MODE=func \
+        FLAT_TOP_NETLIST="$top/7_final.v" FLAT_TOP_SPEF="$BUILD/top_heavy.spef" \
         FLAT_SESSIONS="SS func" FLAT_TIMING_OUT="$BUILD/flat_timing" THREADS="$THREADS" tools/flat_timing.sh
 
 # --------------------------------------------------------------
@@ -178,7 +192,8 @@ made flat_timing "$BUILD/top_heavy.spef" && \
 sed -E 's/^(set_input_delay .* -min )[0-9]+( +\$spine_inputs)$/\140\2/' constraints/wmc_tile.func.sdc > "$BUILD/tile_budget.sdc"
 if grep -q -- '-min 40 *\$spine_inputs' "$BUILD/tile_budget.sdc"; then
     expect_fail flat_pins 'flat pins func hold at FF: spine-edge inputs, .* [1-9][0-9]* below budget' \
-        env FLAT_TILE_SDC="$BUILD/tile_budget.sdc" FLAT_SESSIONS="FF func" FLAT_TIMING_OUT="$BUILD/flat_pins" \
+        env FLAT_TILE_SDC="$BUILD/tile_budget.sdc" FLAT_TOP_NETLIST="$top/7_final.v" FLAT_TOP_SPEF="$top/7_final.spef" \
+        FLAT_SESSIONS="FF func" FLAT_TIMING_OUT="$BUILD/flat_pins" \
         THREADS="$THREADS" tools/flat_timing.sh
 else
     printf 'FAIL  %-20s its bad input was not made\n' flat_pins
@@ -191,9 +206,7 @@ fi
 
 # The input that starts the worst setup path of the tile's functional
 # session at SS gets 5 ps more -max delay, in a copy of the hand-off
-# folder whose other files are links to those of make handoff. The sign-off
-# runs are those of make signoff unless PROBE_SIGNOFF names other folders.
-signoff=${PROBE_SIGNOFF:-build/signoff}
+# folder whose other files are links to those of make handoff
 copy=$BUILD/handoff
 mkdir -p "$copy/wmc_tile" "$copy/timing"
 for file in build/handoff/wmc_tile/*; do
@@ -217,7 +230,7 @@ made handoff_timing "$copy/wmc_tile/wmc_tile.func.ss.sdc" && \
     expect_fail handoff_timing '^wmc_tile +func +SS +setup .*MISS$' env HANDOFF_FOLDER="$copy" \
         HANDOFF_SESSIONS="wmc_tile func SS" THREADS="$THREADS" sh -c "scripts/handoff_timing.sh && \
         python3 scripts/handoff_compare.py --timing $copy/timing --signoff wmc_tile=$signoff/wmc_tile \
-        --signoff wmc_top=$signoff/wmc_top"
+        --signoff wmc_top=$top_signoff"
 
 # --------------------------------------------------------------
 # Hand-off power: a tenth of the tile's toggles taken out
@@ -237,13 +250,13 @@ for file in build/handoff/wmc_tile/* build/handoff/wmc_top/*; do
 done
 pins=$copy/pins
 mkdir -p "$pins"
-for level in "wmc_tile:${HANDOFF_TILE_SCOPE:?}" "wmc_top:${HANDOFF_TOP_SCOPE:?}"; do
-    name=${level%%:*}
+for level in "wmc_tile build/wmc_tile ${HANDOFF_TILE_SCOPE:?}" "wmc_top $top ${HANDOFF_TOP_SCOPE:?}"; do
+    read -r name layout scope <<< "$level"
     if [ -s "build/handoff/$name/$name.pins.saif" ]; then
         cp "build/handoff/$name/$name.pins.saif" "$pins/$name.pins.saif"
-    elif [ -s build/activity/wmc_top.saif ]; then
-        python3 scripts/saif_pins.py --saif build/activity/wmc_top.saif --netlist "build/$name/7_final.v" \
-            --module "$name" --scope "${level#*:}" --out "$pins/$name.pins.saif" > "$BUILD/handoff_power.$name.pins.log" 2>&1
+    elif [ -s "$activity/wmc_top.saif" ]; then
+        python3 scripts/saif_pins.py --saif "$activity/wmc_top.saif" --netlist "$layout/7_final.v" \
+            --module "$name" --scope "$scope" --out "$pins/$name.pins.saif" > "$BUILD/handoff_power.$name.pins.log" 2>&1
     fi
 done
 rm -f "$copy/wmc_tile/wmc_tile.pins.saif" "$copy/wmc_top/wmc_top.pins.saif"
@@ -257,7 +270,7 @@ if scaled:
 PYTHON
 made handoff_power "$copy/wmc_tile/wmc_tile.pins.saif" && \
     expect_fail handoff_power '^wmc_tile .* MISS$' sh -c "make --no-print-directory handoff-power HANDOFF=$copy \
-        HANDOFF_SIGNOFF_TILE=$signoff/wmc_tile HANDOFF_SIGNOFF_TOP=$signoff/wmc_top THREADS=$THREADS || exit 1"
+        HANDOFF_SIGNOFF_TILE=$signoff/wmc_tile HANDOFF_SIGNOFF_TOP=$top_signoff THREADS=$THREADS || exit 1"
 
 # --------------------------------------------------------------
 # Flat IR: the tile's VDD map 30 mV lower
@@ -277,7 +290,8 @@ if rows:
             writer.writerow(row)
 PYTHON
 made flat_ir "$BUILD/tile_ir/VDD.voltage.csv" && \
-    expect_fail flat_ir 'FLAT IR FAIL: .*VDD' python3 scripts/flat_ir.py --tile-ir "$BUILD/tile_ir" --out "$BUILD/flat_ir"
+    expect_fail flat_ir 'FLAT IR FAIL: .*VDD' python3 scripts/flat_ir.py --tile-ir "$BUILD/tile_ir" \
+        --top-ir "$top_signoff/ir" --top-def "$top/7_final.def" --out "$BUILD/flat_ir"
 
 # --------------------------------------------------------------
 # Flat grid IR: no VDD bump, and the load raised to four times
@@ -286,7 +300,7 @@ made flat_ir "$BUILD/tile_ir/VDD.voltage.csv" && \
 # The router's command comes from make probes, so that no probe passes for
 # want of it
 grid_command=${FLAT_GRID_LAYOUT_COMMAND:-}
-python3 - build/wmc_top/bump_sources.toml "$BUILD/no_vdd_bumps.toml" <<'PYTHON'
+python3 - "$top/bump_sources.toml" "$BUILD/no_vdd_bumps.toml" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text, emptied = re.subn(r"^sources\.VDD = \[.*?^\]", "sources.VDD = []", text, flags=re.M | re.S)
@@ -297,12 +311,13 @@ if [ -z "$grid_command" ]; then
     printf 'FAIL  %-20s no router command in FLAT_GRID_LAYOUT_COMMAND (run make probes)\n' flat_grid
     failed=$((failed + 1))
 else
+    grid=(python3 scripts/flat_grid_ir.py --layout-command "$grid_command" --top-def "$top/7_final.def"
+        --top-signoff "$top_signoff" --saif "$activity/wmc_top.saif")
     made flat_grid_bumps "$BUILD/no_vdd_bumps.toml" && \
-        expect_fail flat_grid_bumps 'no feed point for VDD' python3 scripts/flat_grid_ir.py \
-            --layout-command "$grid_command" --tile-power signoff --sources "$BUILD/no_vdd_bumps.toml" \
-            --out "$BUILD/flat_grid_bumps"
-    expect_fail flat_grid_load 'FLAT GRID FAIL: VDD, VSS over 3 % at 4 times' python3 scripts/flat_grid_ir.py \
-        --layout-command "$grid_command" --scale 4 --out "$BUILD/flat_grid_load"
+        expect_fail flat_grid_bumps 'no feed point for VDD' "${grid[@]}" --tile-power signoff \
+            --sources "$BUILD/no_vdd_bumps.toml" --out "$BUILD/flat_grid_bumps"
+    expect_fail flat_grid_load 'FLAT GRID FAIL: VDD, VSS over 3 % at 4 times' "${grid[@]}" \
+        --sources "$top/bump_sources.toml" --scale 4 --out "$BUILD/flat_grid_load"
 fi
 
 # --------------------------------------------------------------
@@ -332,7 +347,8 @@ log=$BUILD/own_checks.log
 if made own_checks "$BUILD/top_heavy.spef"; then
     FLAT_TOP_SPEF="$BUILD/top_heavy.spef" FLAT_SESSIONS="SS func" FLAT_TIMING_OUT="$BUILD/own_checks/timing" \
         OUT="$PWD/$BUILD/own_checks/four_state" make --no-print-directory own-checks \
-        OWN_CHECKS="flat-timing $later" VERDICTS="$BUILD/own_checks/verdicts" THREADS="$THREADS" > "$log" 2>&1
+        OWN_CHECKS="flat-timing $later" VERDICTS="$BUILD/own_checks/verdicts" SIGNED_TOP_BUILD="$top" \
+        THREADS="$THREADS" > "$log" 2>&1
     status=$?
     missing=""
     for name in $later; do
