@@ -364,5 +364,22 @@ if made own_checks "$BUILD/top_heavy.spef"; then
     fi
 fi
 
+# --------------------------------------------------------------
+# ECO start: release 2.0's top with one cell a site off
+# --------------------------------------------------------------
+
+# The start check reads the top's final DEF of the flow, which the ECO
+# patches, so a start that moved by one cell must stop it
+python3 - build/wmc_top/7_final.def "$BUILD/eco_start.def" <<'PYTHON'
+import re, sys
+shift = lambda found: found.group(1) + str(int(found.group(2)) + 54)
+text, count = re.subn(r"(- u_spine\.u_registers\.ack_core\S* \S+ \+ PLACED \( )(\d+)", shift, open(sys.argv[1]).read(), count=1)
+if count:
+    open(sys.argv[2], "w").write(text)
+PYTHON
+made eco_start "$BUILD/eco_start.def" && \
+    expect_fail eco_start 'eco start: .* has md5 .*the ECO stops' sh -c "make --no-print-directory eco-start \
+        ECO_START_TOP_DEF=$BUILD/eco_start.def || exit 1"
+
 echo "probes: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
