@@ -1059,3 +1059,101 @@ order, its warps have two beats and pause only between warps, and its overflow
 test is exact. The overflow case is run with one warp slot, and the pipeline
 model has no liveness check, because a lost thread holds its slot and shows as
 a deadlock.
+
+15 Release 2.1 by ECO
+=====================
+
+Release 2.1 changes the register map (section 8.6 and Interface, section 9.2)
+and is made as a late change on a closed block: by an ECO on release 2.0's
+routed databases. The outline, pins, tiles, clock tree, power grid and every
+placed cell of release 2.0 stay where they are, and only the cells and wires
+that the change needs are added. There are no spare cells, so the ECO adds
+cells on the base layers. The tile is release 2.0's, byte for byte.
+
+15.1 Sources
+------------
+
+The RTL, bench, unit benches, reference model, constraints and scripts of
+release 2.0 stay in the tree as they are, so that ``make RELEASE=2.0`` rebuilds
+release 2.0's databases. The change lives in ``eco/``. Its RTL, bench, unit
+bench and model patches are applied by make to a copy of the sources
+(``make eco-sources``), and the ECO's sign-off configuration
+(``signoff/wmc_top_eco.toml``) takes the patched copy, includes the locked
+limits of the top, and adds the frozen table and its own goals.
+
+15.2 Netlist patch
+------------------
+
+The patched RTL is synthesized as in release 2.0, as the reference of
+equivalence. Synthesis names gates anew, so cones taken from it would swap
+each counter's whole adder. The patch is therefore written as insertions into
+release 2.0's final netlist, and the old cones stay. ``eco/netlist_patch.py``
+writes it from that netlist as a readable file of new nets, new cells and pin
+connections (``eco/wmc_top.netlist_patch``), and make writes it again before
+the layout and fails if it differs. The cells are listed in the next table.
+
+=====================  =====  ====================================================
+Function               Cells  Cells and connections
+=====================  =====  ====================================================
+request taps           8      an inverter on each held address flop, the
+                              synchronized request and ``ack_core``
+address complements    6      a second inverter from each address tap
+write decode           1      OR5: no write into 0x10 to 0x1F
+clears                 14     OR5 a counter, active low
+clear buffers          28     BUFx4 for each counter's two halves
+clear gates            462    AND2 (LVT) at the D pin of each counter flop
+REVISION read leg      5      AND5, AND4 and AND2 for an access at 0x03, OR2 at
+                              the D pins of read data bits 0 and 9
+total                  524
+=====================  =====  ====================================================
+
+The address flops each take one new load, an inverter placed beside the flop,
+because the legs of the decode hung on the flops' own outputs slowed the read
+data path at SS by up to 47 ps. The access term of the read leg uses the core
+reset from the gate that joins the reset synchronizer and its scan bypass.
+Equivalence proves release 2.0's netlist with the patch equal to the patched
+RTL, and release 2.0's netlist alone not equal to it.
+
+15.3 Layout
+-----------
+
+``eco/apply.tcl`` runs on release 2.0's routed top in the router, with every
+start cell locked:
+
+1. The patch is applied, and every net that gains or loses a pin is marked:
+   the 524 new nets and 474 nets of release 2.0.
+2. The new cells join the group of the register block's fence, which is
+   exclusive, so that the legalizer keeps them inside it. Each starts at the
+   mean of its pins' places, a tap beside its flop, and is legalized alone, two
+   sites clear of the next new cell. Fill gives way only where a new cell
+   stands (477 fill and decap cells), and the rest of the fence's fill is put
+   back under its own names. A new cell whose pins the held M2 wiring shuts in
+   is blocked at its site and legalized again (eleven passes).
+3. The marked nets lose their wires. Every other routed net keeps its wire
+   aside and shows the router the same metal as special wiring, which the
+   router does not move. The clock nets are held one routing pitch wider on
+   each side, which keeps the new wires a track away from them. The marked
+   nets are routed by global and detailed routing, and the held wires are put
+   back as they were.
+4. Fill goes into the gaps, and the layout is checked (placement, grid,
+   antennas, the router's DRC on the whole layout), written and extracted.
+
+The router ends with no violation, and the 34,258 held nets come out with the
+wiring of release 2.0. Timing repair after the ECO would resize or buffer only
+new cells and marked nets, under the same hold. It was not needed, so the
+script only stops the ECO on a setup or hold miss at either corner.
+
+15.4 Judging the ECO
+--------------------
+
+The start is release 2.0's routed databases as make builds them from the tree
+at eight threads. Two clean builds of release 2.0 gave the same final DEFs
+byte for byte (MD5 ``022284a6`` for the tile, ``36561ab2`` for the top), and
+the ECO stops on any other start. The ECO's sign-off configuration freezes
+ports, pins, pin order, outline, clock tree and placement against that start,
+holds the final netlist to the patched RTL's synthesized netlist and to the
+patched RTL, and runs the patched bench. Its goals allow the patch's 524 cells
+and 998 nets and nothing more: no start cell removed, resized or moved. The
+tile is signed by its own configuration, and the ECO's run finds the tile's
+whole run on the same GDS. The figures of the ECO against release 2.0 are
+recorded with the release.

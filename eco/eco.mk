@@ -10,9 +10,9 @@ ECO_TOP_BUILD := build/$(TOP)_eco
 ECO_NETLIST_PATCH := eco/$(TOP).netlist_patch
 ECO_RTL        = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: eco-sources eco-synth eco-start eco-patch eco-layout eco-gds eco-views eco
+.PHONY: eco-sources eco-synth eco-start eco-patch eco-layout eco-frozen eco-gds eco-views eco
 
-eco: eco-synth eco-gds eco-views $(ECO_TOP_BUILD)/bump_sources.toml
+eco: eco-synth eco-gds eco-views eco-frozen $(ECO_TOP_BUILD)/bump_sources.toml
 
 # --------------------------------------------------------------
 # Patched copy of the sources
@@ -95,6 +95,15 @@ $(ECO_TOP_BUILD)/7_final.odb $(ECO_TOP_BUILD)/7_final.def $(ECO_TOP_BUILD)/7_fin
 	    $(LAYOUT_COMMAND) eco/apply.tcl,$(ECO_TOP_BUILD))
 
 eco-layout: $(ECO_TOP_BUILD)/7_final.odb
+
+# Start and final DEF: no start cell but fill removed, moved, resized or
+# otherwise placed, and every net whose pins the patch left alone with the
+# wiring of the start
+$(ECO_TOP_BUILD)/reports/eco_frozen.rpt: $(ECO_TOP_BUILD)/7_final.def eco/frozen_wiring.py
+	python3 eco/frozen_wiring.py $(TOP_BUILD)/7_final.def $(ECO_TOP_BUILD)/7_final.def --out $@.new
+	mv $@.new $@
+
+eco-frozen: $(ECO_TOP_BUILD)/reports/eco_frozen.rpt
 
 # The grid is release 2.0's, so are its feed points
 $(ECO_TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/bump_sources.toml

@@ -381,5 +381,21 @@ made eco_start "$BUILD/eco_start.def" && \
     expect_fail eco_start 'eco start: .* has md5 .*the ECO stops' sh -c "make --no-print-directory eco-start \
         ECO_START_TOP_DEF=$BUILD/eco_start.def || exit 1"
 
+# --------------------------------------------------------------
+# ECO wiring: one held net of the signed top a track off
+# --------------------------------------------------------------
+
+# The first wire of the first routed net of release 2.0 ends 36 nm further
+python3 - "$top/7_final.def" "$BUILD/eco_wiring.def" <<'PYTHON'
+import re, sys
+longer = lambda found: found.group(1) + str(int(found.group(2)) + 36) + " * )"
+text, count = re.subn(r"(\n *- _\d+_ [^;]*?\+ ROUTED \S+ \( \d+ \d+ \) \( )(\d+) \* \)", longer, open(sys.argv[1]).read(), count=1)
+if count:
+    open(sys.argv[2], "w").write(text)
+PYTHON
+made eco_wiring "$BUILD/eco_wiring.def" && \
+    expect_fail eco_wiring '^FAIL  untouched nets rerouted: 1,' python3 eco/frozen_wiring.py build/wmc_top/7_final.def \
+        "$BUILD/eco_wiring.def"
+
 echo "probes: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
