@@ -315,3 +315,50 @@ review, with the answer that the design and the runs give to each.
 |        |                                      |          |        | target check and at 51 +-2 % after placement by  |                          |
 |        |                                      |          |        | the floorplan check.                             |                          |
 +--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+
+5 Review of the release 2.1 ECO
+===============================
+
+Release 2.1 changes the register map by an ECO on release 2.0's routed
+databases (Specification, section 15). The plan of the change was reviewed by
+one reviewer who had the requirements, the plan, and release 2.0's register
+RTL, bench, fence script and sign-off notes. The cases in the next table were
+found, with the answer that the design and the runs give to each. The
+reviewer also checked and dismissed the timing of the new decode, the fence's
+capacity and the IR drop of the new gates.
+
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| ID     | Failing case                         | Severity | Held   | Fix, or reason for none                          | Covered by               |
++========+======================================+==========+========+==================================================+==========================+
+| V1     | Release 2.0's register run fails on  | high     | no     | The bench patch changes exactly those lines:     | ECO bench, run registers |
+|        | 2.1: it reads 0x03 expecting 0 and   |          |        | 0x03 expects 0x0201, and the five writes become  |                          |
+|        | writes WARPS_2, REQUESTS_1,          |          |        | clears that restart the scoreboard's expected    |                          |
+|        | REPLIES_0, UNMATCHED and DROPPED     |          |        | counts. The 2.0 bench in tb/ is unchanged and    |                          |
+|        | expecting the writes to be ignored.  |          |        | still passes on release 2.0.                     |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| V2     | A clear's cycle cases cannot be made | high     | no     | At the ports the clear is a window (Interface    | ECO bench; spine unit    |
+|        | or seen at the ports, since each     |          |        | 9.2 and 10), which the bench accepts either way. | bench                    |
+|        | access takes the whole four-phase    |          |        | The cycle cases (an event in the clear's cycle,  |                          |
+|        | handshake.                           |          |        | a carry pending at 0xFFFF, the cycle after a     |                          |
+|        |                                      |          |        | clear, writes elsewhere) are checked every cycle |                          |
+|        |                                      |          |        | in the spine's unit bench.                       |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| V3     | New cells cannot enter the register  | high     | no     | The ECO's cells join the fence's group before    | r31 layout log, frozen   |
+|        | block's exclusive fence, so a clear  |          |        | they are legalized. All 524 stand inside the     | placement                |
+|        | gate beside its flop would be pushed |          |        | fence, at most 10.5 um from their start places.  |                          |
+|        | about 58 um east, under tiles 0 and  |          |        |                                                  |                          |
+|        | 4.                                   |          |        |                                                  |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| V4     | A patch taken by register name from  | high     | no     | The patch is written as insertions into release  | r31: frozen, equiv, rtl, |
+|        | a fresh synthesis swaps each         |          |        | 2.0's netlist, and the old cones stay: 524 cells | goals                    |
+|        | counter's whole adder: 1,500 to      |          |        | added, none removed or resized, 998 nets         |                          |
+|        | 2,000 cells in and out, event nets   |          |        | rewired. Equivalence proves the result against   |                          |
+|        | rerouted along the spine.            |          |        | the patched RTL's synthesized netlist.           |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| V5     | Routing the patch moves wires that   | medium   | no     | Every untouched net is held as special wiring    | r31: eco_frozen, clock-  |
+|        | the plan calls untouched, clock      |          |        | while the patch's nets route, and the clock nets | window, flat timing      |
+|        | trunks too, with 3.1 ps of flat hold |          |        | a track wider. All 34,272 untouched nets keep    |                          |
+|        | and 4.0 ps of reply hold margin      |          |        | the start's wiring (checked by make). Clock      |                          |
+|        | left.                                |          |        | window, flat timing and pin margins are measured |                          |
+|        |                                      |          |        | again on 2.1.                                    |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+

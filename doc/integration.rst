@@ -5,12 +5,24 @@ Warp Memory Coalescer Integration Notes
 1 Block
 =======
 
-``wmc_top`` is a hardened block of 535.950 x 354.240 um on ASAP7 (release
-2.0; release 1.1 is 550.638 x 362.880 um). It holds
+``wmc_top`` is a hardened block of 535.950 x 354.240 um on ASAP7 (releases
+2.0 and 2.1; release 1.1 is 550.638 x 362.880 um). It holds
 eight ``wmc_tile`` partitions and the spine, and is signed off at 943 ps at
 SS, 0.63 V, 100 C, with 5 % OCV and 28 ps of setup uncertainty. Ports,
 protocols and registers are given in the Interface document, and the
 design in the Specification.
+
+Release 2.1 is release 2.0 with a register map change made by an ECO on its
+routed top (Specification, section 15). Its outline, pins, pin order, abstract
+outline and tile are release 2.0's, so a chip floorplan built for 2.0 takes
+2.1 unchanged. The top's cells inside the register block's fence change, so
+every view of the top (GDS, LEF obstructions, Liberty, netlist, SPEF, SDC) is
+made again and must replace release 2.0's. The tile's views are release
+2.0's. For software the register map changes in two places (Interface,
+section 9.2). REVISION at 0x03 reads 0x00000201, where release 2.0 reads 0,
+and a write of any value to a counter (0x10 to 0x1D) clears it, where release
+2.0 ignores the write. Drivers that wrote the counters expecting no effect
+must be checked.
 
 2 Hand-off files
 ================
