@@ -39,3 +39,24 @@ wmc_top,synth_cells,11474
 wmc_top,timed_endpoints,39350
 wmc_top,warp_rate,32
 wmc_top,wire_length_um,671931
+wmc_top_eco,bench_first_line_latency,13
+wmc_top_eco,bench_lone_tile_interval,10.5
+wmc_top_eco,bench_port_occupancy,100
+wmc_top_eco,bench_sort_width,8
+wmc_top_eco,bench_transpose_interval,16.5
+wmc_top_eco,bench_transpose_return_cycles,16
+wmc_top_eco,bench_warp_interval,4
+wmc_top_eco,cell_area_um2,3990.52
+wmc_top_eco,core_area_um2,186104
+wmc_top_eco,die_area_um2,189855
+wmc_top_eco,excepted_endpoints,3928
+wmc_top_eco,exceptions,16
+wmc_top_eco,hold_slack_ns,0.003534
+wmc_top_eco,max_delays_ns,10.943
+wmc_top_eco,period_ns,0.943
+wmc_top_eco,power_mw,139.094
+wmc_top_eco,setup_slack_ns,0.035264
+wmc_top_eco,synth_cells,11612
+wmc_top_eco,timed_endpoints,39350
+wmc_top_eco,warp_rate,32
+wmc_top_eco,wire_length_um,675988
