@@ -4,7 +4,9 @@
 # ==============================================================
 """Reads the whole sign-off runs (report.json) of both levels of one or two
 builds, and each build's hold-buffer tables (hold_classes.rpt), and prints a
-table of the figures that the releases are compared on. With --after alone,
+table of the figures that the releases are compared on. A build given as
+NAME=BUILD:TOP takes its top level from the folders named TOP (an ECO's
+sign-off run and layout), and its frozen figures are added. With --after alone,
 the one build's figures are printed, for a release whose earlier build is no
 longer at hand and whose figures stand in its run record. A missing file or
 figure fails the run."""
@@ -36,6 +38,9 @@ for mode in ("func", "shift"):
                             f"{1000 * f[f'{check}_slack_{mode}_{corner}_ns']:.1f}" for corner in ("SS", "TT", "FF"))))
 
 
+FROZEN = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
+
+
 def hold_buffers(build, level):
     text = (Path(build) / level / "reports" / "hold_classes.rpt").read_text()
     found = re.search(r"^hold buffers (\d+)", text, re.M)
@@ -49,17 +54,25 @@ def main():
     parser.add_argument("--before", help="NAME=BUILD folder of the first release")
     parser.add_argument("--after", required=True, help="NAME=BUILD folder of the second release")
     arguments = parser.parse_args()
-    builds = [item.split("=", 1) for item in (arguments.before, arguments.after) if item]
+    builds = []
+    for item in (arguments.before, arguments.after):
+        if item:
+            name, build = item.split("=", 1)
+            build, _, top = build.partition(":")
+            builds.append((name, build, top or "wmc_top"))
 
     columns = []
     for level in LEVELS:
-        for name, build in builds:
-            figures = json.loads((Path(build) / "signoff" / level / "report.json").read_text())["figures"]
+        for name, build, top in builds:
+            folder = top if level == "wmc_top" else level
+            figures = json.loads((Path(build) / "signoff" / folder / "report.json").read_text())["figures"]
             values = [render(figures) for _, render in FIGURES]
-            values.insert(5, f"{hold_buffers(build, level):,}")
+            values.insert(5, f"{hold_buffers(build, folder):,}")
+            values += [f"{figures[key]:,}" if key in figures else "-" for key in FROZEN]
             columns.append((f"{level} {name}", values))
     labels = [label for label, _ in FIGURES]
     labels.insert(5, "hold buffers")
+    labels += [key.replace("_", " ") for key in FROZEN]
     widths = [max(len(label) for label in labels + ["Figure"])] + [
         max(len(title), *(len(value) for value in values)) for title, values in columns]
     rule = "  ".join("=" * width for width in widths)

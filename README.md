@@ -12,32 +12,51 @@ The core clock is 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 
 ![Routed top: two rows of four tiles, the spine between them with the sensor keep-out at its west end, and the SM port-buffer strips along the north and south edges](doc/images/top_route.png)
 
-**Status: release 2.0, signed off at both levels by the sign-off command,
-with one own item open.** One `make signoff` from a fresh clone of commit
-`2557f6f` (run r29 in `runs/`, 8 threads, 1 h 50 min, 9.0 GB at most) built
-both levels from RTL to GDS and gave `wmc_tile` **SIGNOFF PASS** (27 checks)
-and `wmc_top` **SIGNOFF PASS** (30 checks) in whole runs with `--record`.
-Every own check passed: flat timing with every tile pin inside its budget,
-scan shift through all 35 chains, the target check with the routed tile at
-51.6 % of 52 +-2 %, the abstract's sensor opening, the four-state runs, the
-flat IR at 1.25 times the power-virus load both composed and analysed as one
-grid, the stand-alone hand-off constraints, which give all 24 worst slacks
-of the sign-off, and the probes (17 of 17). The run exited 0.
-`signoff run --release` on that build gave SIGNOFF PASS at both levels
-(tile 28 checks, top 31) with nothing open in them, and `make handoff`
-exited 0, so release 2.0 is commit `2557f6f`. Its layouts equal byte for
-byte those of commit `ff5c2e3` (run r28), which first carried release 2.0.
-`2557f6f` moves the hand-off timing sessions from the router's timer to
-OpenROAD, mends two probes and two report scripts, and changes no RTL,
-constraint, layout script or sign-off configuration. The figures below come
-from r28 and were reproduced by r29. The open item is a margin: the tile
-pins' hold budgets keep 4.0 ps (replies) and 9.6 ps (SM outputs) of their
-10 ps margin in the release build, though every pin meets its budget
-(`signoff/pending`; trials in run r30). The commits after `2557f6f` add the
-run records, excerpts and documents, and take the hand-off power probe's
-scopes from the probes recipe.
+**Status: release 2.1, signed off at both levels by the sign-off command,
+with one own item open.** Release 2.1 is release 2.0 with a register map
+change made by an ECO on release 2.0's routed top: REVISION at 0x03 reads
+0x0201, and a write clears a counter. One `make signoff` from a fresh clone
+of commit `52dfdc1` (run r31 in `runs/`, 8 threads, 2 h 18 min, 10.1 GB at
+most) rebuilt release 2.0 with the same layouts as its release build, applied
+the ECO (524 cells added, none of release 2.0's moved, resized or removed,
+998 nets routed while the other 34,272 kept their wiring) and gave
+`wmc_tile` **SIGNOFF PASS** (27 checks) and the ECO's configuration
+`wmc_top_eco` **SIGNOFF PASS** (31 checks, its frozen check included) in
+whole runs with `--record`. Every own check passed on release 2.1: flat
+timing with every tile pin inside its budget, scan shift through all 35
+chains, the target check, the abstract's sensor opening, the four-state runs
+of the patched RTL, the flat IR composed and as one grid, the stand-alone
+hand-off constraints, and the probes (19 of 19). The run exited 0.
+`signoff run --release` gave SIGNOFF PASS for the tile (28 checks) and the
+ECO's top (32 checks), and `make handoff` exited 0 (the stand-alone constraints give all 24 worst
+slacks, and each level's SAIF power lies within 0.22 % of the sign-off's), so
+release 2.1 is commit
+`52dfdc1`. The commits after it add the run record, excerpts and documents,
+the tools' steps table and the release comparison's ECO columns, and change
+no RTL, patch, constraint, layout script or sign-off configuration.
+The ECO gives back no setup or hold at SS or TT at either level (run r31,
+section 5). The open item is release 2.0's margin: the tile pins' reply
+inputs keep 4.0 ps of their 10 ps hold margin, though every pin meets its
+budget (`signoff/pending`).
 
-### What release 2.0 changes for chip integration
+### What release 2.1 changes
+
+For software, the register map (Interface, section 9.2): REVISION at 0x03
+reads 0x00000201 where release 2.0 reads 0, and a write of any value to a
+counter (0x10 to 0x1D) clears it, where release 2.0 ignores it. At the ports
+an event more than 8 core cycles before `reg_req` rises is cleared and one
+after `reg_ack` rises is counted. For chip integration, the outline, pins,
+pin order, bump array, grid and tile are release 2.0's, and the top's views
+(GDS, LEF, Liberty, netlist, SPEF, SDC) are made again and replace release
+2.0's (Integration Notes, section 1).
+
+Release 2.0 is the ECO's start. Its RTL, bench, constraints and scripts stay
+in the tree as they were, and `make RELEASE=2.0 signoff` rebuilds and signs
+it alone; the ECO's sources are patches in `eco/` that make applies to a
+copy (Specification, section 15). Release 2.0 was first signed as commit
+`2557f6f` (run r29).
+
+### What release 2.0 changed for chip integration
 
 Release 2.0 is a derivative of release 1.1 on a smaller outline: the same
 RTL, ports, clocks, modes, resets, port budgets of the top, grids and bump
@@ -61,55 +80,64 @@ hand-off file are new.
 
 ### Earlier releases
 
-Release 1.1 is commit `cc75d6c` (run r21) and release 1.0 is commit
-`cea019a` (run r16b). Each is rebuilt by `git checkout` of its commit and
-`make signoff`, and each was signed against the limit files of its own
-commit, since one locked limit file per level holds one outline. Its whole
-sign-off runs still judge against those files, but `signoff lock` compares
-them with today's lock, which holds the release 2.0 area bands, and fails:
-on a checkout of `cc75d6c` it reports `signoff/wmc_tile.limits.toml` and
-`signoff/wmc_top.limits.toml` as changed (LOCK FAIL), while it passes on this
-commit. Release 1.1 stays the release on the outline frozen at RTL freeze,
+Release 2.0 is commit `2557f6f` (run r29), release 1.1 is commit `cc75d6c`
+(run r21) and release 1.0 is commit `cea019a` (run r16b). On this commit
+`make RELEASE=2.0 signoff` builds and signs release 2.0 alone; it was not run
+whole, but run r31's `make signoff` rebuilt release 2.0's layouts byte for
+byte on the way to the ECO.
+Each release is also rebuilt by `git checkout` of its commit and `make
+signoff`, and each was signed against the limit files of its own commit,
+since one locked limit file per level holds one outline. Its whole sign-off
+runs still judge against those files, but `signoff lock` compares them with
+today's lock, which holds release 2.0's outline as narrow area goals: on a
+checkout of `cc75d6c` it reports `signoff/wmc_tile.limits.toml` and
+`signoff/wmc_top.limits.toml` as changed (LOCK FAIL), and the files of
+`2557f6f` differ from today's in the same area goals, while the lock passes on
+this commit. Release 1.1 stays the release on
+the outline frozen at RTL freeze,
 with its routed tile at 49.0 % against 52 +-2 %.
 
 ## Targets and results
 
-Each figure names the run in `runs/runs.csv` that gave it; r29 is of
-commit `2557f6f`, r28 and r27 of `ff5c2e3` (the same layouts, so r28's
-figures stand for the release build), r24 of `e12134c`. The bench figures
-come from the sign-off command's bench check in r28, of the workload run
+Each figure names the run in `runs/runs.csv` that gave it; r31 is of
+commit `52dfdc1` (release 2.1), r29 of `2557f6f` and r28 of `ff5c2e3`
+(release 2.0, the same layouts), r24 of `e12134c`. The tile is release
+2.0's in release 2.1, so its layout figures of r28 hold for both; r31's whole
+run of the tile gave them again. The bench figures come from the sign-off
+command's bench check of the ECO's configuration in r31, of the workload run
 (`test=workload`) or the rates run (`test=rates`). One row is open, with its
 row in `signoff/pending`.
 
 | Target (Specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5 % OCV, 28 ps uncertainty, tile | 943 ps | setup +1.7 ps, extracted, clocks propagated | r28 | met |
-| Core clock at SS, top with tiles by their views | 943 ps | setup +35.3 ps | r28 | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | tile +3.0 ps, top +3.5 ps (at FF) | r28 | met |
-| Flat timing across the hierarchy, SS and FF, both modes | 0 ps | setup +12.8 ps, hold +3.1 ps | flat timing in r28 | met |
-| Tile pins within the tile's port budgets, flat | every pin | every pin; least margin 36.6 ps setup, 4.0 ps hold | flat timing in r28 | met |
-| Margins of the tile pins' budgets over the top builds | 35 ps setup, 10 ps hold | setup 36.6 ps; hold 4.0 ps (replies) and 9.6 ps (SM outputs) in the release build | r24, r28 | hold missed, pending |
-| Hold buffers in the block | at most 30,000 | 8,396 (8 x 855 + 1,556) | hold-classes on r28 | met |
-| Hand-off constraints against sign-off | 1 ps | 24 of 24 worst slacks equal to the sign-off's (0.000 ps) | r29 | met |
-| Warp interval times sort width | at most 32 | 4.00 x 8 = 32 | bench in r28, test=workload | met |
-| First-line latency | at most 16 cycles | 13 | bench in r28, test=workload | met |
-| Both cache ports busy under the power virus | every cycle | 100 % | bench in r28, test=workload | met |
-| Lone tile, four-sector warps | at most 11 cycles | 10.5 | bench in r28, test=rates | met |
-| Transpose read | 16 return cycles | 16 | bench in r28, test=rates | met |
-| Coverage of lines and branches | 90 % | top 99.8 % and 99.7 %, tile 99.7 % and 99.5 % | r28 | met |
-| Mutants caught | 85 % | tile 96.7 %, top 96.7 % | r28 | met, survivors listed below |
+| Core clock at SS, 5 % OCV, 28 ps uncertainty, tile | 943 ps | setup +1.7 ps, extracted, clocks propagated | r31 (as r28) | met |
+| Core clock at SS, top with tiles by their views | 943 ps | setup +35.3 ps (release 2.0 +35.3 ps) | r31 | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | tile +3.0 ps, top +3.5 ps (at FF) | r31 | met |
+| Flat timing across the hierarchy, SS and FF, both modes | 0 ps | setup +12.8 ps, hold +3.1 ps | flat timing in r31 | met |
+| Tile pins within the tile's port budgets, flat | every pin | every pin; least margin 37.7 ps setup, 4.0 ps hold | flat timing in r31 | met |
+| Margins of the tile pins' budgets over the top builds | 35 ps setup, 10 ps hold | setup 37.7 ps; hold 4.0 ps (replies) in release 2.1, SM outputs 12.5 ps (9.6 ps in 2.0) | r24, r28, r31 | hold missed, pending |
+| Hold buffers in the block | at most 30,000 | 8,396 (8 x 855 + 1,556), as in release 2.0 | hold-classes on r31's layouts | met |
+| Hand-off constraints against sign-off | 1 ps | 24 of 24 worst slacks equal to the sign-off's (0.000 ps) on the ECO's top | r31 | met |
+| Warp interval times sort width | at most 32 | 4.00 x 8 = 32 | bench in r31, test=workload | met |
+| First-line latency | at most 16 cycles | 13 | bench in r31, test=workload | met |
+| Both cache ports busy under the power virus | every cycle | 100 % | bench in r31, test=workload | met |
+| Lone tile, four-sector warps | at most 11 cycles | 10.5 | bench in r31, test=rates | met |
+| Transpose read | 16 return cycles | 16 | bench in r31, test=rates | met |
+| Coverage of lines and branches | 90 % | top (patched RTL) 99.8 % and 99.7 %, tile 99.7 % and 99.5 % | r31 | met |
+| Mutants caught | 85 % | tile 96.7 %, top (patched RTL) 96.7 % | r31 | met, survivors listed below |
 | SLVT share | at most 32 % | 3.7 % of all logic cells | check_targets in r28 | met |
 | Tile utilization, routed | 52 +-2 % | 51.6 % | check_targets in r28 | met |
-| Tile outline, release 2.0 | 18,050 to 18,770 um2, and 2,286 sites by 535 rows exactly | 125.604 x 146.610 um, 18,415 um2 | r28, floorplan check | met |
-| Die outline, about 3:2 | 186,400 to 193,200 um2, and the outline exactly | 535.950 x 354.240 um (1.51), 189,855 um2 | r28, floorplan check | met |
+| Tile outline, release 2.0 | 18,380 to 18,450 um2, and 2,286 sites by 535 rows exactly | 125.604 x 146.610 um, 18,415 um2 | r31, floorplan check | met |
+| Die outline, about 3:2 | 189,500 to 190,200 um2, and the outline exactly | 535.950 x 354.240 um (1.51), 189,855 um2 | r31, floorplan check | met |
 | Channels between tiles | at most 10 um | 9.76 to 9.90 um | check_targets in r28 | met |
 | Keep-out, cells and M1 to M9 | 20 x 20 um | free at (17.975, 167.12) to (37.975, 187.12) um, M8 and M9 cut, open in the abstract | r28, check_abstract | met |
 | Port buffers on every switching port | all ports | 0 ports without one | r28 | met |
-| Routing, both levels | 0 violations | 0 router violations, DRC and LVS clean (DRC on sampled windows, see below) | r28 | met |
+| Routing, both levels | 0 violations | 0 router violations, DRC and LVS clean (DRC on sampled windows, see below); the ECO's routing 0 | r28, r31 | met |
 | Static IR, tile at the power virus | 0.8 % | VDD 0.29 %, VSS 0.26 % at 14.8 mW | r28 | met |
-| Static IR, top at the power virus | 1.6 % | VDD 0.82 %, VSS 0.77 % at 139.1 mW | r28 | met |
-| Static IR, flat, 1.25 x power virus | 3 % a rail | one grid VDD 1.26 %, VSS 1.04 %; composed VDD 1.29 %, VSS 1.29 % | flat IR steps in r28 | met |
+| Static IR, top at the power virus | 1.6 % | VDD 0.82 %, VSS 0.77 % at 139.1 mW | r31 | met |
+| Static IR, flat, 1.25 x power virus | 3 % a rail | one grid VDD 1.26 %, VSS 1.04 %; composed VDD 1.29 %, VSS 1.29 %, as in release 2.0 | flat IR steps in r31 | met |
 | Tile size | about 24,000 cells | 49,723 synthesized | r28 | above the estimate, within the size bar |
+| ECO of release 2.1: only the patch's cells and nets | 524 cells, 998 nets, no start cell moved, resized or removed | 524 added, 0 moved, resized or removed, 998 nets rerouted; 34,272 untouched nets with 2.0's wiring | r31, frozen check and goals | met |
 
 ## Known weaknesses
 
@@ -120,12 +148,14 @@ row in `signoff/pending`.
   the half-step flag and `keep_q` of the beat sequencing
   (`wmc_tile_input.sv:87` and `:97`, used only at sort width 4).
 - The sign-off DRC runs on a sample of windows of each die. With further
-  seeds on the release 2.0 databases, 170 of the tile's 195 windows and
-  873 of the top's 1,944 have been checked, none with a judged marker
-  (runs r27 and r29); the rest is not checked.
+  seeds, 181 of the tile's 195 windows (the tile is release 2.0's) and 596 of
+  the release 2.1 top's 1,944 have been checked, none with a judged marker
+  (runs r27, r29 and r31); the rest is not checked, and the tile's last 14
+  windows lie at its edges and corners, which the draws rarely reach.
 - The tile pins' hold budgets keep their 10 ps margin over the four builds
-  they were taken from, but not over the release build: the replies keep
-  4.0 ps and the SM outputs 9.6 ps (run r28, section 5). The top repairs hold
+  they were taken from, but not over the release builds: the replies keep
+  4.0 ps in releases 2.0 and 2.1, and the SM outputs 9.6 ps in release 2.0
+  and 12.5 ps in 2.1 (runs r28 and r31). The top repairs hold
   at a tile pin against the tile's own need behind it, not against the
   budget, and its check credits the clock path that the spine's reply
   registers share with the tiles (10.3 ps at FF), which the budget does not
@@ -163,6 +193,27 @@ row in `signoff/pending`.
   in the tiles and up to 3.66 mV more at the spine's east edge (run r28), and
   the router's solver and OpenROAD's read the same flat grid up to 1.4 mV
   apart on release 1.1 (run r22).
+- The ECO's taps on the held address flops cost the register read path
+  16.9 ps at SS (64.9 to 48.0 ps), and the clear gates cost the counters
+  33 ps (91.0 to 58.0 ps); both stay above the top's worst path (35.3 ps).
+  Timing repair after the ECO is not scripted: a miss at either corner stops
+  the ECO instead.
+- The ECO's check of pin access under the held wiring (two free M2 tracks a
+  pin) was tuned on this patch, and its legalization moved new cells up to
+  10.5 um from their start places, since the fence has few free sites.
+- The new register tests run inside the bench's `registers` run, since the
+  sign-off's bench takes twelve runs at most and another bench counts for
+  nothing at a release. The twelve runs take 41.9 s on the patched RTL (40.1 s
+  on release 2.0's) against the sign-off's advice of 40 s. The sign-off's
+  mutant draw holds one mutant in the new logic (the clear condition); the
+  clear decode and the REVISION leg are covered by faults planted by hand in
+  the bench's and the spine unit bench's runs (run r31, section 2).
+- On release 2.1 the SM outputs' least hold margin is 12.5 ps, 2.9 ps more
+  than on release 2.0 at the same pin (`u_tile_1/sm_rsp_data[169]`); the cause
+  was not traced.
+- The floorplan check of the top reads a routed DEF's relative wire
+  coordinates as points and reports false keep-out faults on it; it is meant
+  for the placed DEF, and its probe still fails on the moved outline.
 - `SORT_WIDTH` 4 is accepted by the RTL and its unit benches, but not built.
 - The tile's 24,000-cell estimate was missed by a factor of two; the outline
   follows the real area.
@@ -189,7 +240,13 @@ a clean clone.
 | `make port-hold-gap` | hold slack at FF from the top's cache and scan inputs, the top alone minus flat, against the top's port hold allowance (run r25) |
 | `make routed-hold` | worst hold slack at FF and the endpoints under the 3 ps repair margin of each level alone on the flow's extraction (run r25) |
 | `make flat-ir-grid` | the static IR of the block as one grid at 1.25 times the power-virus load, with its maps and the composed figure beside it, after the whole sign-off runs (runs r22 and r28; a step of `make signoff`) |
-| `make signoff` | both levels to GDS, the whole sign-off run of each with `--record`, the project's own checks, the stand-alone hand-off constraints against the sign-off, and the probes, every step run even after a failure and one verdict line for each at the end |
+| `make signoff` | its prerequisites first, then release 2.0's levels to GDS, the ECO of release 2.1 on the top, the whole sign-off run of the tile and of the ECO's top with `--record`, the project's own checks on the ECO's top, the stand-alone hand-off constraints against the sign-off, and the probes, every step run even after a failure and one verdict line for each at the end |
+| `make RELEASE=2.0 signoff` | the same for release 2.0 alone: its top is signed by `signoff/wmc_top.toml` and every step reads it |
+| `make prerequisites` | the commands and Python modules that `make signoff` calls, each missing one named |
+| `make eco` | the ECO of release 2.1 on release 2.0's routed top (`build/wmc_top_eco/`): start check, netlist patch written again and compared, patched RTL synthesized, layout, frozen comparison, GDS and views |
+| `make eco-sources` | the patched copy of the sources in `build/eco/src/` (RTL, bench, unit benches, model) |
+| `make eco-unit`, `make eco-model-test`, `make eco-function` | the unit benches, the reference model's tests and the sign-off's function checks of the patched copy |
+| `make eco-frozen` | release 2.0's top against the ECO's: cells added, removed, moved and resized, and the wiring of every net that the patch left alone |
 | `make own-checks` | flat timing, scan shift of both levels, the target check, the abstract check and the four-state runs, each a target of its own (`own-NAME`), with one verdict line for each |
 | `make probes` | each own check on a bad input, after `make signoff` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and a stand-alone SDC for every mode and corner of both levels, the power-virus SAIF and the timing reports in `build/handoff/`, after `make signoff`, failing when a worst slack differs from its sign-off runs by more than 1 ps or a level's power from its SAIF differs from the sign-off's by more than 5 % |
@@ -205,7 +262,8 @@ a clean clone.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 2.0, one module per file |
+| `eco/` | release 2.1: RTL, bench, unit bench and model patches, the netlist patch with its generator, and the ECO's layout scripts and make rules |
 | `tb/` | top-level testbench |
 | `tests/` | unit benches, simulation models of two kit cells, bad inputs of the own checks (`tests/cases/`) |
 | `model/` | Python reference model and the Murphi protocol models |
