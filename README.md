@@ -34,7 +34,8 @@ release 2.1 is commit
 `52dfdc1`. The commits after it add the run record, excerpts and documents,
 the tools' steps table and the release comparison's ECO columns, and change
 no RTL, patch, constraint, layout script or sign-off configuration.
-The ECO gives back no setup or hold at SS or TT at either level (run r31,
+The ECO gives back no setup or hold at SS or TT at either level, and 0.3 ps
+of the top's 226.9 ps setup slack at FF (run r31,
 section 5). The open item is release 2.0's margin: the tile pins' reply
 inputs keep 4.0 ps of their 10 ps hold margin, though every pin meets its
 budget (`signoff/pending`).
