@@ -187,13 +187,14 @@ around it (start check, patch written again, frozen comparison).
 The tile's GDS is release 2.0's, so draws on it count for release 2.1. Seeds
 31 to 39 were drawn again on run r29's build, since their run folders of run
 r27 were gone (each gave the count of new windows that r27 recorded), and seeds 47
-to 63 were drawn beside this run (four threads, 488 to 579 s each). Over the
-whole run and 33 draws the tile reaches 181 of its 195 windows (from 170),
-with 1, 3, 1, 0, 0, 1, 1, 0, 0, 0, 0, 2, 0, 2, 0, 0 and 0 new windows a draw
-from seed 47 on, and no judged marker. The 14 unchecked windows are the
-south-west corner and edge (columns 0 to 4 of line 0), the north-west,
-north-east and north edge (columns 0, 1, 10 and 12 of lines 13 and 14, and
-column 4 of line 13), and two on the east edge (column 12, lines 4 and 5)
+to 67 were drawn beside this run (four threads, 456 to 579 s each). Over the
+whole run and 37 draws the tile reaches 182 of its 195 windows (from 170),
+with 1, 3, 1, 0, 0, 1, 1, 0, 0, 0, 0, 2, 0, 2, 0, 0, 0, 0, 0, 1 and 0 new
+windows a draw from seed 47 on, and no judged marker. The 13 unchecked
+windows are the south-west corner and edge (columns 0 to 4 of line 0), the
+north-west corner (columns 0 and 1 of line 13, column 0 of line 14), the
+north-east corner and north edge (column 12 of lines 13 and 14, column 10 of
+line 14), and two on the east edge (column 12, lines 4 and 5)
 (``scripts/drc_windows.py --map``). The draws have nearly stopped finding new
 windows, and the edge and corner windows come up rarely, so every window was
 not reached. On release 2.1's top GDS the whole run and one draw (seed 34,
@@ -209,7 +210,7 @@ its 10 um grid.
   release 2.0; the item stays in ``signoff/pending`` with 2.1's figures. The
   ECO adds only the register change's cells, and no trial of run r30 was
   taken.
-- 14 of the tile's 195 windows and 1,348 of the top's 1,944 on release 2.1
+- 13 of the tile's 195 windows and 1,348 of the top's 1,944 on release 2.1
   were not checked by a DRC draw, and the top's unchecked windows were not
   mapped.
 - The SM outputs' 2.9 ps of extra hold margin on release 2.1 was not traced.

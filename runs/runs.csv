@@ -61,5 +61,5 @@ r29c,both,DRC windows,2557f6f,8,,,,,,,,0,,"drc check alone on the equal layout o
 r30,both,hold margin trials,2557f6f,8,,,,12.8,0,3.1,,,,"five builds with fast-view hold margins at tile inputs and repair allowances where the tiles' outputs are captured; T5 keeps every tile-pin hold margin at 11.0 ps or more on the release tile but sm_req_valid's setup margin at 31.6 ps; no sign-off run; not taken"
 r29b,both,release,2557f6f,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"signoff run --release on r29a's build: tile SIGNOFF PASS (28 checks; 40 min at -j 4) and top SIGNOFF PASS (31 checks; 57 min at -j 6); make handoff exit 0 in 23 min (hand-off constraints 24 of 24 equal; SAIF power within 0.22 %); release 2.0"
 r31a,both,make signoff,52dfdc1,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"release 2.1: clean clone at 8 threads rebuilds release 2.0 (final DEFs equal to r28's) and applies the register map ECO on the top (524 cells, 998 nets, 34272 untouched nets with 2.0's wiring, 0 router violations, 26 s); tile (27) and wmc_top_eco (31, frozen and goals) SIGNOFF PASS; every own check passes; hand-off constraints 24 of 24 equal; probes 19 of 19; exit 0; 2 h 18 min; 10.1 GB"
-r31c,both,DRC windows,52dfdc1,8,,,,,,,,0,,"drc check alone: tile seeds 31 to 39 drawn again and 47 to 63 (181 of 195 windows), top seed 34 on 2.1's GDS (596 of 1944 with the whole run); no judged marker"
+r31c,both,DRC windows,52dfdc1,8,,,,,,,,0,,"drc check alone: tile seeds 31 to 39 drawn again and 47 to 67 (182 of 195 windows), top seed 34 on 2.1's GDS (596 of 1944 with the whole run); no judged marker"
 r31b,both,release,52dfdc1,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"signoff run --release on r31a's build: tile SIGNOFF PASS (28 checks; 49 min at -j 4) and wmc_top_eco SIGNOFF PASS (32 checks; 1 h 2 min at -j 6); make handoff exit 0 in 23 min (hand-off constraints 24 of 24 equal; SAIF power within 0.22 %); release 2.1"

@@ -149,9 +149,9 @@ row in `signoff/pending`.
   the half-step flag and `keep_q` of the beat sequencing
   (`wmc_tile_input.sv:87` and `:97`, used only at sort width 4).
 - The sign-off DRC runs on a sample of windows of each die. With further
-  seeds, 181 of the tile's 195 windows (the tile is release 2.0's) and 596 of
+  seeds, 182 of the tile's 195 windows (the tile is release 2.0's) and 596 of
   the release 2.1 top's 1,944 have been checked, none with a judged marker
-  (runs r27, r29 and r31); the rest is not checked, and the tile's last 14
+  (runs r27, r29 and r31); the rest is not checked, and the tile's last 13
   windows lie at its edges and corners, which the draws rarely reach.
 - The tile pins' hold budgets keep their 10 ps margin over the four builds
   they were taken from, but not over the release builds: the replies keep
