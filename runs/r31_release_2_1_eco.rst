@@ -221,5 +221,7 @@ its 10 um grid.
   and the unit bench's runs, and no second draw (``--seed``) was made. The
   bench's twelve runs took 41.9 s on the patched RTL, against 40.1 s on
   release 2.0's, over the sign-off's advice of 40 s.
-- The CI run beside this run passed 15 of 15 in 38 min on the loaded
-  machine; its time alone was not measured.
+- CI (``.ci/run`` from a clean clone with an empty HOME) passed 15 of 15 in
+  38 min beside this run, and in 22 min 51 s on commit ``9a19a5f`` with the
+  machine otherwise quiet, over its aim of 20 min: the ECO's function checks
+  add about 7 min.
