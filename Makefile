@@ -5,16 +5,21 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# Release built and signed: 2.1, or 2.0 alone, or 2.2, the 1.12 GHz grade
+# of 2.1
+RELEASE ?= 2.1
+
 include tools/flow.mk
 include flow/rules.mk
 include eco/eco.mk
+include flow/release.mk
 
 .PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean hold-classes scan-links \
         flat-ir-grid clock-window port-hold-gap routed-hold prerequisites
 
 all: layout handoff
 
-layout: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(TOP_BUILD)/bump_sources.toml
+layout: $(TILE)-gds $(TILE)-views $(TOP)-gds $(TOP)-views $(TOP_BUILD)/bump_sources.toml .WAIT release-sums
 
 # --------------------------------------------------------------
 # Verification
@@ -94,17 +99,18 @@ own-flat-timing:
 
 own-scan-tile:
 	$(call verdict_start,scan-tile)
-	scripts/scan_shift.sh $(TILE)
+	TILE_NETLIST=$(TILE_BUILD)/7_final.v scripts/scan_shift.sh $(TILE)
 	$(call verdict_pass,scan-tile)
 
 own-scan-top:
 	$(call verdict_start,scan-top)
-	TOP_NETLIST=$(SIGNED_TOP_BUILD)/7_final.v scripts/scan_shift.sh $(TOP)
+	TILE_NETLIST=$(TILE_BUILD)/7_final.v TOP_NETLIST=$(SIGNED_TOP_BUILD)/7_final.v scripts/scan_shift.sh $(TOP)
 	$(call verdict_pass,scan-top)
 
 own-targets:
 	$(call verdict_start,targets)
-	python3 scripts/check_targets.py --top-netlist $(SIGNED_TOP_BUILD)/7_final.v --top-def $(SIGNED_TOP_BUILD)/7_final.def
+	python3 scripts/check_targets.py --tile-netlist $(TILE_BUILD)/7_final.v --tile-def $(TILE_BUILD)/7_final.def \
+	    --tile-lef $(TILE_BUILD)/$(TILE).lef --top-netlist $(SIGNED_TOP_BUILD)/7_final.v --top-def $(SIGNED_TOP_BUILD)/7_final.def
 	$(call verdict_pass,targets)
 
 own-abstract:
@@ -114,7 +120,7 @@ own-abstract:
 
 own-four-state:
 	$(call verdict_start,four-state)
-	FOUR_STATE_SOURCES=$(SIGNED_SOURCES) $(FOUR_STATE_COMMAND)
+	FOUR_STATE_SOURCES=$(SIGNED_SOURCES) $(if $(SIGNED_DESIGN),FOUR_STATE_DESIGN=$(SIGNED_DESIGN)) $(FOUR_STATE_COMMAND)
 	$(call verdict_pass,four-state)
 
 # Each own check on a bad input; reads the results of make signoff. The
@@ -171,7 +177,7 @@ signoff: prerequisites .WAIT layout
 
 signoff-tile:
 	$(call verdict_start,signoff-tile)
-	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS)
+	signoff run $(SIGNED_TILE_CONFIG) $(SIGNOFF_FLAGS)
 	$(call verdict_pass,signoff-tile)
 
 signoff-top:
@@ -227,16 +233,16 @@ prerequisites:
 # make signoff comes first. These grids are expected to miss their limits,
 # so the verdicts are printed and not held, and the target fails only when
 # a run leaves no drop table or map.
-TILE_BEFORE_SIGNOFF := build/signoff/$(TILE).$(IR_BEFORE)
-TOP_BEFORE_SIGNOFF  := build/signoff/$(TOP).$(IR_BEFORE)
+TILE_BEFORE_SIGNOFF := build/signoff/$(TILE)$(GRADE_SUFFIX).$(IR_BEFORE)
+TOP_BEFORE_SIGNOFF  := build/signoff/$(TOP)$(GRADE_SUFFIX).$(IR_BEFORE)
 FLAT_BEFORE         := build/own_checks/$(IR_BEFORE)
 
 .PHONY: ir-before ir-before-timing
 
 ir-before: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
-	-signoff run signoff/$(TILE).toml -D layout=$(TILE_BEFORE) --only power,ir -j $(THREADS) \
+	-signoff run $(TILE_CONFIG) -D layout=$(TILE_BEFORE) --only power,ir -j $(THREADS) \
 	    --out $(TILE_BEFORE_SIGNOFF)
-	-signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
+	-signoff run $(TOP_CONFIG) -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
 	    --only power,ir -j $(THREADS) --out $(TOP_BEFORE_SIGNOFF)
 	rm -f $(FLAT_BEFORE)/VDD.flat_ir.png $(FLAT_BEFORE)/VSS.flat_ir.png
 	-python3 scripts/flat_ir.py --tile-ir $(TILE_BEFORE_SIGNOFF)/ir --top-ir $(TOP_BEFORE_SIGNOFF)/ir \
@@ -248,9 +254,9 @@ ir-before: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
 # the signed-off runs
 ir-before-timing: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
 	status=0; \
-	signoff run signoff/$(TILE).toml -D layout=$(TILE_BEFORE) --only slack -j $(THREADS) \
+	signoff run $(TILE_CONFIG) -D layout=$(TILE_BEFORE) --only slack -j $(THREADS) \
 	    --out $(TILE_BEFORE_SIGNOFF).timing || status=1; \
-	signoff run signoff/$(TOP).toml -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
+	signoff run $(TOP_CONFIG) -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
 	    --only slack -j $(THREADS) --out $(TOP_BEFORE_SIGNOFF).timing || status=1; \
 	exit $$status
 
@@ -356,7 +362,7 @@ IR_SOURCES_before  ?= $(TOP_BEFORE)/bump_sources.toml
 IR_TILE_RUN_before ?= run r26
 IR_FLAT_RUN_before ?= run r26
 
-IR_TILE_IR_after  ?= build/signoff/$(TILE)/ir
+IR_TILE_IR_after  ?= $(SIGNED_TILE_SIGNOFF)/ir
 IR_TILE_DEF_after ?= $(TILE_BUILD)/7_final.def
 IR_TILE_LEF_after ?= $(TILE_BUILD)/$(TILE).lef
 IR_TOP_IR_after   ?= $(SIGNED_TOP_SIGNOFF)/ir
@@ -375,7 +381,7 @@ doc/images/ir_tile_$(1)_VDD.png doc/images/ir_tile_$(1)_VSS.png: doc/images/ir_t
 	    $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
 	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_TILE_SCALE_MV),--full-scale-mv $$(IR_TILE_SCALE_MV)) \
 	    --title "$(TILE) $$* static IR drop $(1) the fixes ($$(IR_TILE_RUN_$(1)))" \
-	    tile --ir $$(IR_TILE_IR_$(1)) --def $$(IR_TILE_DEF_$(1)) --limits signoff/$(TILE).limits.toml
+	    tile --ir $$(IR_TILE_IR_$(1)) --def $$(IR_TILE_DEF_$(1)) --limits signoff/$(TILE)$(GRADE_SUFFIX).limits.toml
 
 doc/images/ir_flat_$(1)_VDD.png doc/images/ir_flat_$(1)_VSS.png: doc/images/ir_flat_$(1)_%.png: \
 	    $$(IR_TOP_IR_$(1))/%.voltage.csv $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py

@@ -9,10 +9,9 @@ ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 ECO_TOP_BUILD := build/$(TOP)_eco
 ECO_NETLIST_PATCH := eco/$(TOP).netlist_patch
 ECO_RTL        = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_SDC       := constraints/$(TOP).func.sdc
 
 .PHONY: eco-sources eco-synth eco-start eco-patch eco-layout eco-frozen eco-gds eco-views eco
-
-eco: eco-synth eco-gds eco-views eco-frozen $(ECO_TOP_BUILD)/bump_sources.toml
 
 # --------------------------------------------------------------
 # Patched copy of the sources
@@ -34,15 +33,24 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/digests/sources
 
 eco-sources: $(ECO_SRC)/design.json
 
+# The copy's files come with it
+$(filter-out $(ECO_SRC)/design.json,$(ECO_RTL)): $(ECO_SRC)/design.json ;
+
+# The ECO starts from release 2.0's build folders, so a grade's make,
+# whose folders are its own, builds release 2.1 by a make of its own
+ifeq ($(GRADE),)
+
+eco: eco-synth eco-gds eco-views eco-frozen $(ECO_TOP_BUILD)/bump_sources.toml
+
 # --------------------------------------------------------------
 # Synthesis of the patched RTL, the reference of equivalence
 # --------------------------------------------------------------
 
-$(ECO_BUILD)/digests/synth: $(ECO_PATCHES) $(TILE_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/platform.tcl FORCE
+$(ECO_BUILD)/digests/synth: $(ECO_PATCHES) $(TILE_RTL) $(ECO_SDC) $(SYNTH_SCRIPT) flow/common/platform.tcl FORCE
 	$(call digest,$(SYNTH_TOOL))
 
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/digests/synth $(ECO_SRC)/design.json
-	$(call run_stage,synth,SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	$(call run_stage,synth,SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(ECO_SDC) \
 	    SYNTH_BLACKBOXES=$(TILE) SYNTH_OUT=$(ECO_BUILD)/synth SYNTH_PLATFORM=flow/common/platform.tcl \
 	    $(SYNTH_COMMAND),$(ECO_BUILD))
 
@@ -57,6 +65,7 @@ eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 # names release 2.0's nets.
 ECO_START_TILE_MD5 := 022284a6ed050faafbe3c328ad07b8ac
 ECO_START_TOP_MD5  := 36561ab24a09e3add71351878349dbcb
+ECO_FINAL_TOP_MD5  := d31679cfca705e05bc70824f8bdb994e
 ECO_START_TILE_DEF ?= $(TILE_BUILD)/7_final.def
 ECO_START_TOP_DEF  ?= $(TOP_BUILD)/7_final.def
 
@@ -144,20 +153,6 @@ $(ECO_TOP_BUILD)/$(TOP)_tt.lib $(ECO_TOP_BUILD)/$(TOP)_ff.lib: $(ECO_TOP_BUILD)/
 eco-views: $(ECO_TOP_BUILD)/$(TOP).lef $(ECO_TOP_BUILD)/$(TOP)_ss.lib $(ECO_TOP_BUILD)/$(TOP)_tt.lib \
     $(ECO_TOP_BUILD)/$(TOP)_ff.lib
 
-# --------------------------------------------------------------
-# Release signed
-# --------------------------------------------------------------
-
-# Release 2.1 signs the ECO's top on release 2.0's tile, and RELEASE=2.0
-# builds and signs release 2.0 alone
-RELEASE ?= 2.1
-
-ifeq ($(RELEASE),2.1)
-SIGNED_TOP_BUILD   := $(ECO_TOP_BUILD)
-SIGNED_TOP_CONFIG  := signoff/$(TOP)_eco.toml
-SIGNED_TOP_SIGNOFF := build/signoff/$(TOP)_eco
-SIGNED_SOURCES     := $(ECO_SRC)
-layout: eco
 endif
 
 # --------------------------------------------------------------

@@ -3,10 +3,23 @@
 # ==============================================================
 # Needs tools/flow.mk for the tool commands.
 
+# --------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------
+
+# A speed grade builds in folders of its own, from its own constraints,
+# settings and sign-off configurations. Releases 2.0 and 2.1 have none,
+# and release 2.2 is the grade g112 (1.12 GHz).
+GRADE             := $(if $(filter 2.2,$(RELEASE)),g112)
+GRADE_SUFFIX      := $(if $(GRADE),_$(GRADE))
+export FLOW_GRADE := $(GRADE)
+
 TILE            := wmc_tile
-TILE_BUILD      := build/$(TILE)
+TILE_BUILD      := build/$(TILE)$(GRADE_SUFFIX)
 TILE_FLOW       := flow/$(TILE)
-TILE_SDC        := constraints/$(TILE).func.sdc
+TILE_SDC        := constraints/$(TILE)$(GRADE_SUFFIX).func.sdc
+TILE_CONFIG     := signoff/$(TILE)$(GRADE_SUFFIX).toml
+TILE_SETTINGS   := $(TILE_FLOW)/settings.tcl $(if $(GRADE),$(TILE_FLOW)/settings$(GRADE_SUFFIX).tcl)
 TILE_RTL        ?= rtl/wmc_pkg.sv $(filter-out rtl/wmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TILE_PARAMETERS ?=
 FLOW_COMMON     := $(sort $(wildcard flow/common/*.tcl) $(wildcard $(LAYOUT_HOOKS)/*.tcl))
@@ -55,7 +68,7 @@ $(TILE)-synth: $(TILE_BUILD)/synth/$(TILE).v
 # --------------------------------------------------------------
 
 $(TILE_BUILD)/digests/floorplan: $(TILE_BUILD)/synth/$(TILE).v $(TILE_SDC) $(TILE_FLOW)/floorplan.tcl \
-        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/digests/floorplan
@@ -63,7 +76,7 @@ $(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/digests/floorplan
 	    FLOW_OUTPUT=$(TILE_BUILD)/1_floorplan $(LAYOUT_COMMAND) $(TILE_FLOW)/floorplan.tcl)
 
 $(TILE_BUILD)/digests/scan: $(TILE_BUILD)/1_floorplan.odb $(TILE_FLOW)/scan.tcl \
-        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TILE_BUILD)/2_scan.odb: $(TILE_BUILD)/digests/scan
@@ -71,7 +84,7 @@ $(TILE_BUILD)/2_scan.odb: $(TILE_BUILD)/digests/scan
 	    $(LAYOUT_COMMAND) $(TILE_FLOW)/scan.tcl)
 
 $(TILE_BUILD)/digests/pdn: $(TILE_BUILD)/2_scan.odb $(TILE_FLOW)/pdn.tcl \
-        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/digests/pdn
@@ -79,7 +92,7 @@ $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/digests/pdn
 	    $(LAYOUT_COMMAND) $(TILE_FLOW)/pdn.tcl)
 
 $(TILE_BUILD)/digests/place: $(TILE_BUILD)/3_pdn.odb $(TILE_SDC) $(TILE_FLOW)/place.tcl \
-        $(TILE_FLOW)/scan_chains.tcl $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TILE_FLOW)/scan_chains.tcl $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/digests/place
@@ -96,7 +109,7 @@ $(TILE)-place:     $(TILE_BUILD)/4_place.odb
 # --------------------------------------------------------------
 
 $(TILE_BUILD)/digests/cts: $(TILE_BUILD)/4_place.odb $(TILE_SDC) $(TILE_FLOW)/cts.tcl \
-        $(TILE_FLOW)/settings.tcl $(LAYOUT_HOOKS)/cts.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(LAYOUT_HOOKS)/cts.tcl $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/digests/cts
@@ -105,7 +118,7 @@ $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/digests/cts
 	    $(LAYOUT_COMMAND) $(TILE_FLOW)/cts.tcl)
 
 $(TILE_BUILD)/digests/route: $(TILE_BUILD)/5_cts.odb $(TILE_SDC) $(TILE_FLOW)/route.tcl \
-        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/digests/route
@@ -113,7 +126,7 @@ $(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/digests/route
 	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BUILD)/reports $(LAYOUT_COMMAND) $(TILE_FLOW)/route.tcl)
 
 $(TILE_BUILD)/digests/final: $(TILE_BUILD)/6_route.odb $(TILE_SDC) $(TILE_FLOW)/finish.tcl \
-        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.def $(TILE_BUILD)/7_final.v $(TILE_BUILD)/7_final.spef &: $(TILE_BUILD)/digests/final
@@ -151,7 +164,7 @@ $(TILE)-gds: $(TILE_BUILD)/$(TILE).gds
 TILE_VIEWS_FROM ?= $(TILE_BUILD)/7_final
 
 $(TILE_BUILD)/digests/views: $(TILE_VIEWS_FROM).odb $(TILE_SDC) $(TILE_FLOW)/views.tcl $(TILE_FLOW)/view_budgets.tcl \
-        $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(TILE_VIEWS_FROM))
 
 $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_ss.lib: $(TILE_BUILD)/digests/views
@@ -172,7 +185,7 @@ $(TILE)-check: $(TILE_BUILD)/4_place.odb
 	python3 scripts/check_floorplan.py $(TILE) $(TILE_BUILD)/4_place.def
 
 $(TILE)-early: $(TILE_BUILD)/4_place.odb
-	signoff run signoff/$(TILE).toml --early $(TILE_BUILD)/4_place.def
+	signoff run $(TILE_CONFIG) --early $(TILE_BUILD)/4_place.def
 
 $(TILE)-equiv: $(TILE_BUILD)/4_place.odb
 	$(call run_stage,equiv,EQUIV_TOP=$(TILE) EQUIV_RTL="$(TILE_RTL)" EQUIV_PARAMETERS="$(TILE_PARAMETERS)" \
@@ -185,16 +198,23 @@ $(TILE)-equiv: $(TILE_BUILD)/4_place.odb
 # ==============================================================
 
 TOP             := wmc_top
-TOP_BUILD       := build/$(TOP)
+TOP_BUILD       := build/$(TOP)$(GRADE_SUFFIX)
 TOP_FLOW        := flow/$(TOP)
-TOP_SDC         := constraints/$(TOP).func.sdc
-TOP_RTL         ?= $(TILE_RTL)
+TOP_SDC         := constraints/$(TOP)$(GRADE_SUFFIX).func.sdc
+TOP_CONFIG      := signoff/$(TOP)$(GRADE_SUFFIX).toml
+TOP_SETTINGS    := $(TOP_FLOW)/settings.tcl $(if $(GRADE),$(TOP_FLOW)/settings$(GRADE_SUFFIX).tcl)
+
+# A grade builds release 2.1's RTL, the patched copy of eco/eco.mk
+GRADE_SOURCES   := build/eco/src
+TOP_RTL         ?= $(if $(GRADE),$(addprefix $(GRADE_SOURCES)/,$(shell python3 -c \
+                       'import json; print(" ".join(json.load(open("design.json"))["files"]))')),$(TILE_RTL))
 TOP_MACRO_LEFS  ?= $(TILE_BUILD)/$(TILE).lef
 TOP_MACRO_LIBS  ?= $(TILE_BUILD)/$(TILE)_ss.lib
 TOP_MACRO_FAST_LIBS ?= $(TILE_BUILD)/$(TILE)_ff.lib
 TOP_ENV              = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
                        FLOW_MACRO_FAST_LIBS="$(TOP_MACRO_FAST_LIBS)"
-TOP_STAGE_FILES     := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/corners.tcl $(FLOW_COMMON)
+TOP_STAGE_FILES     := $(TOP_SETTINGS) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/tile_clocks.tcl \
+                       $(FLOW_COMMON)
 
 
 .PHONY: $(TOP)-cts $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-views $(TOP)-synth $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-place $(TOP)-check $(TOP)-early
@@ -215,21 +235,21 @@ $(TOP)-synth: $(TOP_BUILD)/synth/$(TOP).v
 
 # CI does not place the top, so its early check reads the netlist
 $(TOP)-early: $(TOP_BUILD)/synth/$(TOP).v
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/$(TOP).v
+	signoff run $(TOP_CONFIG) --early $(TOP_BUILD)/synth/$(TOP).v
 
 # --------------------------------------------------------------
 # Floorplan, scan, grid, placement
 # --------------------------------------------------------------
 
 $(TOP_BUILD)/digests/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_MACRO_LEFS) $(TOP_SDC) \
-        $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/digests/floorplan
 	$(call run_stage,floorplan,$(TOP_ENV) FLOW_NETLIST=$(TOP_BUILD)/synth/$(TOP).v FLOW_SDC=$(TOP_SDC) \
 	    FLOW_OUTPUT=$(TOP_BUILD)/1_floorplan $(LAYOUT_COMMAND) $(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD))
 
-$(TOP_BUILD)/digests/scan: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/settings.tcl \
+$(TOP_BUILD)/digests/scan: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/scan.tcl $(TOP_SETTINGS) \
         $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
@@ -238,7 +258,7 @@ $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/digests/scan
 	    $(LAYOUT_COMMAND) $(TOP_FLOW)/scan.tcl,$(TOP_BUILD))
 
 $(TOP_BUILD)/digests/pdn: $(TOP_BUILD)/2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl \
-        $(TOP_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TOP_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/digests/pdn
@@ -253,7 +273,7 @@ $(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/digests/bump_sources
 	    $(LAYOUT_COMMAND) $(TOP_FLOW)/bump_sources.tcl,$(TOP_BUILD))
 
 $(TOP_BUILD)/digests/place: $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(TOP_FLOW)/place.tcl \
-        $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TOP_FLOW)/scan_chains.tcl $(TOP_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/digests/place
@@ -341,9 +361,11 @@ $(TOP)-views: $(TOP_BUILD)/$(TOP).lef $(TOP_BUILD)/$(TOP)_ss.lib $(TOP_BUILD)/$(
 # Top that the hand-off, the measurements and the steps of make signoff
 # after its whole runs read: the flow's, unless these name another routed
 # top, its sign-off configuration and its whole run's folder
-SIGNED_TOP_BUILD   ?= $(TOP_BUILD)
-SIGNED_TOP_CONFIG  ?= signoff/$(TOP).toml
-SIGNED_TOP_SIGNOFF ?= build/signoff/$(TOP)
+SIGNED_TILE_CONFIG  ?= $(TILE_CONFIG)
+SIGNED_TILE_SIGNOFF ?= build/signoff/$(TILE)$(GRADE_SUFFIX)
+SIGNED_TOP_BUILD    ?= $(TOP_BUILD)
+SIGNED_TOP_CONFIG   ?= $(TOP_CONFIG)
+SIGNED_TOP_SIGNOFF  ?= build/signoff/$(TOP)$(GRADE_SUFFIX)
 SIGNED_SOURCES     ?= .
 SIGNED_TOP_VIEWS    = $(addprefix $(SIGNED_TOP_BUILD)/,$(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib)
 
@@ -356,7 +378,10 @@ SIGNED_TOP_VIEWS    = $(addprefix $(SIGNED_TOP_BUILD)/,$(TOP).gds $(TOP).lef $(T
 # environment names others, as the probes do
 FLAT_TOP_NETLIST ?= $(SIGNED_TOP_BUILD)/7_final.v
 FLAT_TOP_SPEF    ?= $(SIGNED_TOP_BUILD)/7_final.spef
-FLAT_TOP_FILES    = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
+FLAT_TILE_NETLIST ?= $(TILE_BUILD)/7_final.v
+FLAT_TILE_SPEF    ?= $(TILE_BUILD)/7_final.spef
+FLAT_TOP_FILES    = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+                    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF)
 
 # GDS, abstract, a timing view and SPEF for each corner, netlist, a
 # stand-alone SDC for each mode and corner and the power-virus SAIF, for
@@ -376,7 +401,7 @@ HANDOFF_TOP_SCOPE  := TOP/wmc_tb/dut
 
 # Sign-off runs that the hand-off timing and power are compared with, one folder a
 # level, by default those of make signoff
-HANDOFF_SIGNOFF_TILE ?= build/signoff/$(TILE)
+HANDOFF_SIGNOFF_TILE ?= $(SIGNED_TILE_SIGNOFF)
 HANDOFF_SIGNOFF_TOP  ?= $(SIGNED_TOP_SIGNOFF)
 
 # Parasitics and stand-alone constraints are written by OpenROAD, the
@@ -426,11 +451,12 @@ endef
 # one top is never taken for the other's
 $(ACTIVITY_BUILD)/digests/activity: $(TILE_BUILD)/7_final.v $$(SIGNED_TOP_BUILD)/7_final.v tb/wmc_activity.cpp \
         scripts/cell_models.py scripts/saif_window.py $$(SIGNED_TOP_CONFIG) $(ACTIVITY_COMMAND) $(wildcard tb/*.sv) \
-        $(wildcard eco/*.patch) FORCE
+        $(wildcard eco/*.patch) design.json eco/design.json $(wildcard designs/*.json) FORCE
 	$(call digest,$(SIGNED_TOP_BUILD) $(SIGNED_TOP_CONFIG) $(SIGNED_SOURCES))
 
 $(ACTIVITY_BUILD)/wmc_top.saif: $(ACTIVITY_BUILD)/digests/activity
 	THREADS=$(THREADS) ACTIVITY_OUT=$(ACTIVITY_BUILD) ACTIVITY_TOP_NETLIST=$(SIGNED_TOP_BUILD)/7_final.v \
+	    ACTIVITY_TILE_NETLIST=$(TILE_BUILD)/7_final.v \
 	    ACTIVITY_CONFIG=$(SIGNED_TOP_CONFIG) ACTIVITY_SOURCES=$(SIGNED_SOURCES) $(ACTIVITY_COMMAND)
 
 # Setup and hold at every corner in every mode, one session a level, mode
@@ -499,8 +525,8 @@ $(TOP)-check: $(TOP_BUILD)/4_place.odb
 # stages run again from it, so that the drop and timing before and after
 # the fixes of the hot-spot record come from one placement.
 IR_BEFORE   := ir_before
-TILE_BEFORE := build/$(TILE).$(IR_BEFORE)
-TOP_BEFORE  := build/$(TOP).$(IR_BEFORE)
+TILE_BEFORE := $(TILE_BUILD).$(IR_BEFORE)
+TOP_BEFORE  := $(TOP_BUILD).$(IR_BEFORE)
 BEFORE_ENV  := FLOW_VARIANT=$(IR_BEFORE)
 
 .PHONY: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
@@ -509,7 +535,7 @@ BEFORE_ENV  := FLOW_VARIANT=$(IR_BEFORE)
 # Tile
 # --------------------------------------------------------------
 
-$(TILE_BEFORE)/digests/place: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/settings.tcl \
+$(TILE_BEFORE)/digests/place: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/pdn.tcl $(TILE_SETTINGS) \
         $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
 
@@ -520,7 +546,7 @@ $(TILE_BEFORE)/4_place.odb: $(TILE_BEFORE)/digests/place
 	    $(LAYOUT_COMMAND) $(TILE_FLOW)/pdn.tcl,$(TILE_BEFORE))
 
 $(TILE_BEFORE)/digests/cts: $(TILE_BEFORE)/4_place.odb $(TILE_SDC) $(TILE_FLOW)/cts.tcl \
-        $(TILE_FLOW)/settings.tcl $(LAYOUT_HOOKS)/cts.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(LAYOUT_HOOKS)/cts.tcl $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
 
 $(TILE_BEFORE)/5_cts.odb: $(TILE_BEFORE)/digests/cts
@@ -529,7 +555,7 @@ $(TILE_BEFORE)/5_cts.odb: $(TILE_BEFORE)/digests/cts
 	    $(LAYOUT_COMMAND) $(TILE_FLOW)/cts.tcl,$(TILE_BEFORE))
 
 $(TILE_BEFORE)/digests/route: $(TILE_BEFORE)/5_cts.odb $(TILE_SDC) $(TILE_FLOW)/route.tcl \
-        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
 
 $(TILE_BEFORE)/6_route.odb: $(TILE_BEFORE)/digests/route
@@ -537,7 +563,7 @@ $(TILE_BEFORE)/6_route.odb: $(TILE_BEFORE)/digests/route
 	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BEFORE)/reports $(LAYOUT_COMMAND) $(TILE_FLOW)/route.tcl,$(TILE_BEFORE))
 
 $(TILE_BEFORE)/digests/final: $(TILE_BEFORE)/6_route.odb $(TILE_SDC) $(TILE_FLOW)/finish.tcl \
-        $(TILE_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
 
 $(TILE_BEFORE)/7_final.odb $(TILE_BEFORE)/7_final.def $(TILE_BEFORE)/7_final.v $(TILE_BEFORE)/7_final.spef &: \
@@ -552,7 +578,7 @@ $(TILE)-$(IR_BEFORE): $(TILE_BEFORE)/7_final.def
 # --------------------------------------------------------------
 
 $(TOP_BEFORE)/digests/place: $(TOP_BUILD)/4_place.odb $(TOP_MACRO_LEFS) $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl \
-        $(TOP_FLOW)/settings.tcl $(FLOW_COMMON) FORCE
+        $(TOP_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL) $(IR_BEFORE))
 
 $(TOP_BEFORE)/4_place.odb: $(TOP_BEFORE)/digests/place

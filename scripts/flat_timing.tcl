@@ -28,11 +28,13 @@ if {$mode ni {func shift}} {
     exit 1
 }
 
+# A speed grade has constraints and build folders of its own
+set grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? "_$::env(FLOW_GRADE)" : ""}]
 set top_netlist  [require [setting FLAT_TOP_NETLIST  build/wmc_top/7_final.v]]
 set top_spef     [require [setting FLAT_TOP_SPEF     build/wmc_top/7_final.spef]]
-set tile_netlist [require [setting FLAT_TILE_NETLIST build/wmc_tile/7_final.v]]
-set tile_spef    [require [setting FLAT_TILE_SPEF    build/wmc_tile/7_final.spef]]
-set sdc          [require constraints/wmc_top.$mode.sdc]
+set tile_netlist [require [setting FLAT_TILE_NETLIST build/wmc_tile$grade/7_final.v]]
+set tile_spef    [require [setting FLAT_TILE_SPEF    build/wmc_tile$grade/7_final.spef]]
+set sdc          [require constraints/wmc_top$grade.$mode.sdc]
 
 # --------------------------------------------------------------
 # Libraries of the corner

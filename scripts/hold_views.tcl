@@ -60,12 +60,14 @@ source flow/common/platform.tcl
 #              as the level's route and final stages read it
 #   extracted  slow and fast in one session, the SPEF ahead of the SDC
 #   corner     the corner alone, the SPEF ahead of the SDC, as flat
+# A speed grade has constraints and build folders of its own
+set grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? "_$::env(FLOW_GRADE)" : ""}]
 if {$view eq "flat"} {
     set top_netlist  [require [setting FLAT_TOP_NETLIST  build/wmc_top/7_final.v]]
     set top_spef     [require [setting FLAT_TOP_SPEF     build/wmc_top/7_final.spef]]
-    set tile_netlist [require [setting FLAT_TILE_NETLIST build/wmc_tile/7_final.v]]
-    set tile_spef    [require [setting FLAT_TILE_SPEF    build/wmc_tile/7_final.spef]]
-    set sdc          [require constraints/wmc_top.$mode.sdc]
+    set tile_netlist [require [setting FLAT_TILE_NETLIST build/wmc_tile$grade/7_final.v]]
+    set tile_spef    [require [setting FLAT_TILE_SPEF    build/wmc_tile$grade/7_final.spef]]
+    set sdc          [require constraints/wmc_top$grade.$mode.sdc]
     set sources      "$top_netlist, $top_spef, $tile_netlist, $tile_spef in u_tile_0 to u_tile_7"
     read_lef $tech_lef
     foreach lef $cell_lefs {
@@ -85,18 +87,18 @@ if {$view eq "flat"} {
     }
 } else {
     set level    wmc_$view
-    set layout   build/$level
+    set layout   build/$level$grade
     if {$view eq "top"} {
         set layout [setting HOLD_TOP_LAYOUT $layout]
     }
     set database [require [setting HOLD_DATABASE $layout/7_final.odb]]
     set spef     [require [setting HOLD_SPEF     $layout/7_final.spef]]
-    set sdc      [require constraints/$level.$mode.sdc]
+    set sdc      [require constraints/$level$grade.$mode.sdc]
     set sources  "$database, $spef"
     set tile_views {}
     if {$view eq "top"} {
         foreach name {ss ff} {
-            set path [setting HOLD_TILE_VIEW_[string toupper $name] build/wmc_tile/wmc_tile_$name.lib]
+            set path [setting HOLD_TILE_VIEW_[string toupper $name] build/wmc_tile$grade/wmc_tile_$name.lib]
             dict set tile_views $name [require $path]
         }
     }

@@ -33,12 +33,14 @@ source flow/common/platform.tcl
 # Design and parasitics
 # --------------------------------------------------------------
 
+# A speed grade has constraints and build folders of its own
+set grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? "_$::env(FLOW_GRADE)" : ""}]
 if {$view eq "flat"} {
     set top_netlist  [require [setting FLAT_TOP_NETLIST  build/wmc_top/7_final.v]]
     set top_spef     [require [setting FLAT_TOP_SPEF     build/wmc_top/7_final.spef]]
-    set tile_netlist [require [setting FLAT_TILE_NETLIST build/wmc_tile/7_final.v]]
-    set tile_spef    [require [setting FLAT_TILE_SPEF    build/wmc_tile/7_final.spef]]
-    set sdc          [require constraints/wmc_top.shift.sdc]
+    set tile_netlist [require [setting FLAT_TILE_NETLIST build/wmc_tile$grade/7_final.v]]
+    set tile_spef    [require [setting FLAT_TILE_SPEF    build/wmc_tile$grade/7_final.spef]]
+    set sdc          [require constraints/wmc_top$grade.shift.sdc]
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
@@ -54,9 +56,9 @@ if {$view eq "flat"} {
         read_spef -path $tile $tile_spef
     }
 } else {
-    set database  [require [setting SCAN_LINK_DATABASE build/wmc_tile/7_final.odb]]
-    set tile_spef [require [setting FLAT_TILE_SPEF     build/wmc_tile/7_final.spef]]
-    set sdc       [require constraints/wmc_tile.shift.sdc]
+    set database  [require [setting SCAN_LINK_DATABASE build/wmc_tile$grade/7_final.odb]]
+    set tile_spef [require [setting FLAT_TILE_SPEF     build/wmc_tile$grade/7_final.spef]]
+    set sdc       [require constraints/wmc_tile$grade.shift.sdc]
     read_db $database
     foreach lib [platform_libs FF] {
         read_liberty $lib

@@ -14,7 +14,9 @@
 # record what they are given, so the budgets come from the file that the
 # tile is built with and are never retyped here. A command or option that
 # the reader does not know stops the session, so no budget is skipped.
-set tile_sdc [require [setting FLAT_TILE_SDC constraints/wmc_tile.$mode.sdc]]
+# A speed grade has constraints and build folders of its own
+set grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? "_$::env(FLOW_GRADE)" : ""}]
+set tile_sdc [require [setting FLAT_TILE_SDC constraints/wmc_tile$grade.$mode.sdc]]
 
 set tile_ports {}
 foreach pin [get_pins [lindex $tiles 0]/*] {

@@ -113,6 +113,14 @@ set m2_adjustment        0.50
 set upper_adjustment     0.25
 
 # --------------------------------------------------------------
+# Timing views
+# --------------------------------------------------------------
+
+# Inputs whose fast view asks for the hold budget and a margin (pattern
+# and ps); none in releases 2.0 and 2.1
+set hold_view_margins    {}
+
+# --------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------
 
@@ -122,6 +130,16 @@ foreach flavour {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
+}
+
+# --------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------
+
+# A grade's own settings follow from here (FLOW_GRADE, which make sets
+# for release 2.2 and leaves empty for releases 2.0 and 2.1)
+if {[info exists env(FLOW_GRADE)] && $env(FLOW_GRADE) ne ""} {
+    source [file join [file dirname [info script]] settings_$env(FLOW_GRADE).tcl]
 }
 
 # --------------------------------------------------------------

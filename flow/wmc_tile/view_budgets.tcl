@@ -36,8 +36,9 @@ proc shift_values {line delta} {
     return $shifted$rest
 }
 
-proc tighten_view {lib report} {
-    set slacks [port_slacks]
+# Move the arcs of the given kinds at each pin of moves, a dict of pin to
+# {delta arc tables}, and return the pins moved with their deltas
+proc move_view_arcs {lib moves} {
     set channel [open $lib]
     set lines [split [read $channel] \n]
     close $channel
@@ -57,12 +58,11 @@ proc tighten_view {lib report} {
         if {[string match *values(* $line]} {
             set in_values 1
         }
-        if {$in_values && [dict exists $slacks $pin]} {
-            lassign [dict get $slacks $pin] direction slack
-            if {($direction eq "input" && $arc eq "setup_rising" && $table in {rise_constraint fall_constraint}) ||
-                ($direction eq "output" && $arc eq "rising_edge" && $table in {cell_rise cell_fall})} {
-                set line [shift_values $line $slack]
-                dict set moved $pin $slack
+        if {$in_values && [dict exists $moves $pin]} {
+            lassign [dict get $moves $pin] delta kind tables
+            if {$arc eq $kind && $table in $tables} {
+                set line [shift_values $line $delta]
+                dict set moved $pin $delta
             }
         }
         lappend output $line
@@ -74,11 +74,54 @@ proc tighten_view {lib report} {
     set channel [open $lib w]
     puts -nonewline $channel [join $output \n]
     close $channel
+    return $moved
+}
 
+proc write_moves {report title moved} {
     set channel [open $report w]
-    puts $channel "# Arcs of the slow view moved by each port's setup slack, ps"
+    puts $channel "# $title"
     dict for {pin delta} $moved {
         puts $channel [format "%-28s %+8.1f" $pin $delta]
     }
     close $channel
+}
+
+proc tighten_view {lib report} {
+    set moves {}
+    dict for {pin entry} [port_slacks] {
+        lassign $entry direction slack
+        if {$direction eq "input"} {
+            dict set moves $pin [list $slack setup_rising {rise_constraint fall_constraint}]
+        } elseif {$direction eq "output"} {
+            dict set moves $pin [list $slack rising_edge {cell_rise cell_fall}]
+        }
+    }
+    write_moves $report "Arcs of the slow view moved by each port's setup slack, ps" [move_view_arcs $lib $moves]
+}
+
+# The fast view of a grade may hold some ports to their hold budget and a
+# margin (hold_view_margins, pattern and ps), where the tile alone holds
+# more, so that the top repairs against the budget. An input's hold arcs
+# move up by its hold slack and the margin, and an output's clock to
+# output arcs down by as much.
+proc margin_hold_view {lib report margins} {
+    set moves {}
+    dict for {pattern margin} $margins {
+        foreach port [get_ports $pattern] {
+            set slack [get_property $port slack_min]
+            if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e6} {
+                error "no hold slack at [get_full_name $port]"
+            }
+            set delta [expr {$slack + $margin}]
+            if {[get_property $port direction] eq "input"} {
+                dict set moves [get_full_name $port] [list $delta hold_rising {rise_constraint fall_constraint}]
+            } else {
+                dict set moves [get_full_name $port] [list [expr {-$delta}] rising_edge {cell_rise cell_fall}]
+            }
+        }
+    }
+    if {![dict size $moves]} {
+        error "no port matches the hold view margins $margins"
+    }
+    write_moves $report "Arcs of the fast view moved to each port's hold budget and margin, ps" [move_view_arcs $lib $moves]
 }

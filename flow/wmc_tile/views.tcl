@@ -2,6 +2,7 @@
 # views.tcl  Tile abstract and timing view of one corner
 # ==============================================================
 
+source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common platform.tcl]
 
 # --------------------------------------------------------------
@@ -56,7 +57,10 @@ set view [string tolower $corner]
 write_timing_model -library_name wmc_tile_$view $::env(FLOW_OUTPUT)_$view.lib
 
 # The top gets the setup budgets, not the tile's slack behind them
+source [file join [file dirname [info script]] view_budgets.tcl]
 if {$corner eq "SS" && [file tail $::env(FLOW_INPUT)] ne "4_place"} {
-    source [file join [file dirname [info script]] view_budgets.tcl]
     tighten_view $::env(FLOW_OUTPUT)_$view.lib $::env(FLOW_OUTPUT)_${view}_budgets.rpt
+}
+if {$corner eq "FF" && [dict size $hold_view_margins] && [file tail $::env(FLOW_INPUT)] ne "4_place"} {
+    margin_hold_view $::env(FLOW_OUTPUT)_$view.lib $::env(FLOW_OUTPUT)_${view}_hold_margins.rpt $hold_view_margins
 }

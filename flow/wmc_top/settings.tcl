@@ -108,6 +108,10 @@ set clock_cell_padding   10
 set tile_delay_cells      {BUFx12_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set tile_max_delay_cells  4
 set tile_view_slew_index  2
+# A tile whose mean comes after the spine's at FF takes its replies that
+# much earlier against its hold budget, so a grade may bound the offset
+# that a delay cell leaves there (ps). Empty leaves it free.
+set tile_max_fast_offset  {}
 
 # --------------------------------------------------------------
 # Repair after the tree and after global routing
@@ -141,6 +145,16 @@ foreach flavour {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
+}
+
+# --------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------
+
+# A grade's own settings follow from here (FLOW_GRADE, which make sets
+# for release 2.2 and leaves empty for releases 2.0 and 2.1)
+if {[info exists env(FLOW_GRADE)] && $env(FLOW_GRADE) ne ""} {
+    source [file join [file dirname [info script]] settings_$env(FLOW_GRADE).tcl]
 }
 
 # --------------------------------------------------------------

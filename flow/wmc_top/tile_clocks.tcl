@@ -99,6 +99,9 @@ foreach tile $tiles {
             set gap [expr {max(abs($slow), abs($fast))}]
             remove_buffers [get_cells [get_name $cell]]
             estimate_parasitics -placement
+            if {$::tile_max_fast_offset ne "" && $fast > $::tile_max_fast_offset} {
+                continue
+            }
             if {$gap < $worst} {
                 set worst $gap
                 set best_cell $master
