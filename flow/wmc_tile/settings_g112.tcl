@@ -1,0 +1,26 @@
+# ==============================================================
+# settings_g112.tcl  Tile settings of the 1.12 GHz grade
+# ==============================================================
+
+# --------------------------------------------------------------
+# Timing views
+# --------------------------------------------------------------
+
+# The reply pins hold with no delay of their own, so the fast view asks
+# for their budget and 20 ps: the top's hold check credits the clock path
+# that the spine's reply registers share with the tile (10.3 ps at FF in
+# run r30), which the budget does not count. The spine registers that take
+# the issue outputs, events and busy are repaired against those outputs'
+# budgets and 12 ps, where the tile alone holds longer.
+set hold_view_margins {
+    reply*_data*    20
+    reply*_tag*     20
+    reply*_sector*  20
+    issue*_valid    12
+    issue*_line*    12
+    issue*_sectors* 12
+    issue*_write    12
+    issue*_tag*     12
+    event_*         12
+    busy            12
+}
