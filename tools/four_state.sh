@@ -22,6 +22,19 @@ python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name 
 ls "$sources"/tests/models/*.sv >> "$list"
 grep -v '^//' "$sources/tb/bench.f" | sed "s|^|$sources/|" >> "$list"
 
+# Core clock period of the design file, by default that of the sources
+design=${FOUR_STATE_DESIGN:-$sources/design.json}
+period_ns=$(python3 -c '
+import json, sys
+try:
+    clocks = json.load(open(sys.argv[1]))["clocks"]
+    periods = [clock.get("period_ns") for clock in clocks if clock.get("port") == "clk"]
+except Exception as error:
+    sys.exit(f"design file {sys.argv[1]} unreadable: {error!r}")
+if len(periods) != 1 or type(periods[0]) not in (int, float) or periods[0] <= 0:
+    sys.exit(f"no period_ns of clk in {sys.argv[1]}")
+print(periods[0])' "$design" 2>&1) || { echo "four-state: $period_ns"; exit 1; }
+
 # --------------------------------------------------------------
 # Runs: from X, and from two random start states
 # --------------------------------------------------------------
@@ -43,7 +56,7 @@ for entry in "${runs[@]}"; do
   fi
   name=$(echo "$start.$plusargs" | sed 's/+//g; s/:/_/g; s/ /,/g')
   log=$out/$name.log
-  poppy sim -f "$list" --threads 4 --top wmc_tb --seed 1 "${options[@]}" $plusargs +period_ns=0.943 > "$log" 2>&1
+  poppy sim -f "$list" --threads 4 --top wmc_tb --seed 1 "${options[@]}" $plusargs +period_ns="$period_ns" > "$log" 2>&1
   status=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
