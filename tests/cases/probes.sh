@@ -321,6 +321,24 @@ else
 fi
 
 # --------------------------------------------------------------
+# Activity: a power window that opens before the traffic
+# --------------------------------------------------------------
+
+# The window opens at 1000 ns, more than 200 cycles before every SM port
+# takes a beat each cycle, and the step reruns the simulator that make
+# signoff built
+python3 - signoff/wmc_top.toml "$BUILD/activity_window.toml" <<'PYTHON'
+import re, sys
+text, count = re.subn(r"^from_ns = [0-9.]+$", "from_ns = 1000", open(sys.argv[1]).read(), flags=re.M)
+if count == 1:
+    open(sys.argv[2], "w").write(text)
+PYTHON
+made activity_window "$BUILD/activity_window.toml" && \
+    expect_fail activity_window 'ACTIVITY FAIL: the power window 1000 to .* is not inside the back-to-back traffic' \
+        env ACTIVITY_CONFIG="$BUILD/activity_window.toml" ACTIVITY_SIMULATOR="$activity/obj/wmc_activity" \
+        ACTIVITY_OUT="$BUILD/activity_window" tools/activity.sh
+
+# --------------------------------------------------------------
 # Four-state: an SM return valid that resets to X
 # --------------------------------------------------------------
 
