@@ -10,7 +10,11 @@ is its drc_violations figure.
 
 With --map, each window is also placed on the die's grid of 10 um windows
 (equal columns and rows over the outline, as many as 10 um windows need), and
-the windows that no run drew are drawn as a map with north up."""
+the windows that no run drew are drawn as a map with north up. A window's file
+reaches 0.6 um past its cell of the grid, and a standard cell that crosses that
+edge is kept whole. A window is therefore placed at the one cell whose reach
+holds all but a few of its shapes, and the script fails on a file that fits no
+cell or more than one."""
 
 import argparse
 import glob
@@ -28,8 +32,11 @@ WINDOW_UM = 10.0
 # A layer wider than this many windows is a rail or strap, not local
 LOCAL_SPAN = 2
 
-# The estimated centre must fall this close to its window's centre
-CENTRE_TOLERANCE = 0.3
+# Reach of a window's file past its cell, with a margin for rounding
+REACH_UM = 0.6 + 0.05
+
+# Whole cells across the reach leave at most this share of shapes outside it
+STRAY_SHARE = 0.01
 
 
 def fail(message):
@@ -56,7 +63,7 @@ def read_window(path):
         extents.append((info.layer, info.datatype, box.left, box.bottom, box.right, box.top))
     if not extents:
         fail(f"no shapes in {path}")
-    return tuple(sorted(extents)), outline, layout.dbu
+    return tuple(sorted(extents)), outline, layout
 
 
 def grid(outline, dbu):
@@ -64,7 +71,42 @@ def grid(outline, dbu):
     return math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
 
 
-def place(path, extents, outline, dbu):
+def strays(layout, axis, low, high, limit):
+    top = layout.top_cell()
+    far = top.bbox().enlarged(1, 1)
+
+    # Search boxes beyond each end, left out where the file has nothing
+    sides = []
+    if axis == 0:
+        if low - 1 >= far.left:
+            sides.append(db.Box(far.left, far.bottom, low - 1, far.top))
+        if high + 1 <= far.right:
+            sides.append(db.Box(high + 1, far.bottom, far.right, far.top))
+    else:
+        if low - 1 >= far.bottom:
+            sides.append(db.Box(far.left, far.bottom, far.right, low - 1))
+        if high + 1 <= far.top:
+            sides.append(db.Box(far.left, high + 1, far.right, far.top))
+
+    # Shapes wholly outside, up to one past the limit
+    count = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY:
+            continue
+        for side in sides:
+            for shape in top.shapes(index).each_touching(side):
+                box = shape.bbox()
+                first, last = (box.left, box.right) if axis == 0 else (box.bottom, box.top)
+                if last < low or first > high:
+                    count += 1
+                    if count > limit:
+                        return count
+    return count
+
+
+def place(path, layout, extents, outline):
+    dbu = layout.dbu
     if outline is None:
         fail(f"{path} has no die boundary on layer {BOUNDARY[0]}/{BOUNDARY[1]}")
     columns, lines = grid(outline, dbu)
@@ -79,11 +121,30 @@ def place(path, extents, outline, dbu):
     column = min(columns - 1, max(0, int((x - outline.left) // pitch_x)))
     line = min(lines - 1, max(0, int((y - outline.bottom) // pitch_y)))
 
-    off_x = abs(x - outline.left - (column + 0.5) * pitch_x) / pitch_x
-    off_y = abs(y - outline.bottom - (line + 0.5) * pitch_y) / pitch_y
-    if max(off_x, off_y) > CENTRE_TOLERANCE:
-        fail(f"{path} lies between windows (centre {x * dbu:.1f} {y * dbu:.1f} um)")
-    return column, line
+    # Fit the grid cells beside that centre
+    top = layout.top_cell()
+    if top.child_cells():
+        top.flatten(True)
+    total = sum(top.shapes(index).size() for index in layout.layer_indexes()
+                if (layout.get_info(index).layer, layout.get_info(index).datatype) != BOUNDARY)
+    limit = int(STRAY_SHARE * total)
+    reach = REACH_UM / dbu
+    square = []
+    for axis, name, seed, count, origin, pitch in ((0, "column", column, columns, outline.left, pitch_x),
+                                                   (1, "line", line, lines, outline.bottom, pitch_y)):
+        found = {}
+        for candidate in range(max(0, seed - 1), min(count, seed + 2)):
+            low = round(origin + candidate * pitch - reach)
+            high = round(origin + (candidate + 1) * pitch + reach)
+            found[candidate] = strays(layout, axis, low, high, limit)
+        fits = [candidate for candidate, number in found.items() if number <= limit]
+        if len(fits) != 1:
+            tried = ", ".join(f"{name} {candidate} leaves {number if number <= limit else f'over {limit}'}"
+                              for candidate, number in found.items())
+            fail(f"{path} fits {len(fits)} {name}s near {x * dbu:.1f} {y * dbu:.1f} um "
+                 f"({tried} of {total} shapes outside, at most {limit} allowed)")
+        square.append(fits[0])
+    return tuple(square)
 
 
 # --------------------------------------------------------------
@@ -127,15 +188,15 @@ def main():
 
         centres = set()
         for path in files:
-            extents, outline, dbu = read_window(path)
+            extents, outline, layout = read_window(path)
             centres.add(extents)
             if not arguments.map:
                 continue
             if die is None:
-                die = (outline, dbu)
+                die = (outline, layout.dbu)
             elif outline != die[0]:
                 fail(f"{path} has another die outline than the first run")
-            square = place(path, extents, outline, dbu)
+            square = place(path, layout, extents, outline)
             if places.setdefault(square, extents) != extents:
                 fail(f"{path} and another window file differ at column {square[0]} line {square[1]}")
         if len(centres) != len(files):
