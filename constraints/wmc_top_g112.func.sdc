@@ -64,9 +64,10 @@ set_output_delay {*}$core_edge -min 0   $sm_outputs
 set cache_inputs  [get_ports -filter "direction == input"  cache*]
 set cache_outputs [get_ports -filter "direction == output" cache*]
 
-set_input_delay  {*}$core_edge -max 470 $cache_inputs
+set cache_budget 470
+set_input_delay  {*}$core_edge -max $cache_budget $cache_inputs
 set_input_delay  {*}$core_edge -min 0   $cache_inputs
-set_output_delay {*}$core_edge -max 470 $cache_outputs
+set_output_delay {*}$core_edge -max $cache_budget $cache_outputs
 set_output_delay {*}$core_edge -min 0   $cache_outputs
 
 # --------------------------------------------------------------

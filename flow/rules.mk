@@ -241,8 +241,11 @@ $(TOP)-early: $(TOP_BUILD)/synth/$(TOP).v
 # Floorplan, scan, grid, placement
 # --------------------------------------------------------------
 
+# A grade's spine pins are those of release 2.1's routed top (spine_pins_from)
+TOP_PINS_FROM := $(if $(GRADE),build/$(TOP)_eco/7_final.def)
+
 $(TOP_BUILD)/digests/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_MACRO_LEFS) $(TOP_SDC) \
-        $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SETTINGS) $(FLOW_COMMON) FORCE
+        $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SETTINGS) $(TOP_PINS_FROM) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/digests/floorplan

@@ -7,15 +7,17 @@
 # --------------------------------------------------------------
 
 # The reply pins hold with no delay of their own, so the fast view asks
-# for their budget and 20 ps: the top's hold check credits the clock path
+# for their budget and 24 ps. The top's hold check credits the clock path
 # that the spine's reply registers share with the tile (10.3 ps at FF in
-# run r30), which the budget does not count. The spine registers that take
-# the issue outputs, events and busy are repaired against those outputs'
-# budgets and 12 ps, where the tile alone holds longer.
+# run r30), which the budget does not count. With 20 ps two top builds
+# kept 16.0 and 10.3 ps of margin flat, and with 28 ps the far tiles' reply
+# setup margin fell to 1.6 ps. The spine registers that take the issue
+# outputs, events and busy are repaired against those outputs' budgets and
+# 12 ps, where the tile alone holds longer.
 set hold_view_margins {
-    reply*_data*    20
-    reply*_tag*     20
-    reply*_sector*  20
+    reply*_data*    24
+    reply*_tag*     24
+    reply*_sector*  24
     issue*_valid    12
     issue*_line*    12
     issue*_sectors* 12

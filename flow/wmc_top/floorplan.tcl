@@ -212,6 +212,46 @@ foreach port [$block getBTerms] {
 # Spine pins
 # --------------------------------------------------------------
 
+# A later build on the same pins takes each pin's layer, shape and place
+# from a routed DEF of the release it stands in for, since the pin placer
+# follows the netlist. The shapes are copied exactly, odd widths included.
+proc place_pins_as {names def} {
+    set channel [open $def]
+    set text [read $channel]
+    close $channel
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < $start} {
+        error "pins: no PINS section in $def"
+    }
+    set pins {}
+    foreach record [split [string range $text $start $end] ";"] {
+        if {[regexp -- {- (\S+) \+ NET} $record -> name] &&
+            [llength [regexp -all -inline {\+ LAYER} $record]] == 1 &&
+            [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $record -> layer x1 y1 x2 y2] &&
+            [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N\s*$} $record -> x y]} {
+            dict set pins $name [list $layer $x1 $y1 $x2 $y2 $x $y]
+        }
+    }
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    foreach name $names {
+        if {![dict exists $pins $name]} {
+            error "pins: $name has no placed pin on one layer in $def"
+        }
+        lassign [dict get $pins $name] layer x1 y1 x2 y2 x y
+        set bterm [$block findBTerm $name]
+        foreach pin [$bterm getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}]
+        $pin setPlacementStatus PLACED
+    }
+    puts "pins: [llength $names] spine pins placed as in $def"
+}
+
 # Cache ports on the east end of the spine, every other port on the west
 set spine_span "[expr {$spine_south + $spine_pin_margin}]-[expr {$spine_north - $spine_pin_margin}]"
 set east_ports {}
@@ -226,9 +266,13 @@ foreach port [$block getBTerms] {
         lappend west_ports $name
     }
 }
-set_io_pin_constraint -pin_names $east_ports -region right:$spine_span
-set_io_pin_constraint -pin_names $west_ports -region left:$spine_span
-place_pins -hor_layers $side_pin_layers -ver_layers M5
+if {$spine_pins_from eq ""} {
+    set_io_pin_constraint -pin_names $east_ports -region right:$spine_span
+    set_io_pin_constraint -pin_names $west_ports -region left:$spine_span
+    place_pins -hor_layers $side_pin_layers -ver_layers M5
+} else {
+    place_pins_as [concat $east_ports $west_ports] $spine_pins_from
+}
 
 foreach port [$block getBTerms] {
     if {[llength [$port getBPins]] == 0} {

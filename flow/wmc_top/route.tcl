@@ -38,7 +38,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 # --------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Hold is repaired ahead of setup as well, because setup repair that
 # leaves a hold miss behind is taken back whole

@@ -40,6 +40,9 @@ set bump_pad       16.0
 
 set side_pin_layers   {M4 M6}
 set spine_pin_margin  1.0
+# A routed DEF whose spine pins a build takes as they are; empty lets the
+# pin placer choose
+set spine_pins_from   {}
 
 # --------------------------------------------------------------
 # Routing layers
@@ -119,6 +122,8 @@ set tile_max_fast_offset  {}
 
 set cts_setup_margin     10
 set hold_margin          3
+# Share of each slew limit kept free by design repair, in percent
+set slew_margin          0
 set estimate_hold_margin -0.5
 
 # Flat, the tiles' registers pull the mean clock arrival about 7 ps ahead
@@ -126,6 +131,7 @@ set estimate_hold_margin -0.5
 # read 11.2 ps worse flat than in the top's own timing, so the inputs
 # whose hold budget counts from the mean are repaired that much further
 set port_hold_allowance  12
+set port_setup_allowance 0
 set route_setup_margin   5
 
 # --------------------------------------------------------------

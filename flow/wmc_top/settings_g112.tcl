@@ -17,3 +17,19 @@ set tile_max_fast_offset  0
 # The tiles' means come 10 to 15 ps ahead of the spine's at FF, so flat
 # the cache inputs read about 21 ps worse than in the top's own timing
 set port_hold_allowance  24
+
+# At SS the tiles pull the flat mean about 27 ps later than the spine's,
+# and the hold allowance slows the same inputs, so they are repaired
+# against 30 ps more of setup as well
+set port_setup_allowance 30
+
+# The sign-off read 9 pins of one inverter's net in the spine 13 % over the
+# 320 ps slew limit where the router's own extraction read them under it
+set slew_margin          20
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+# The grade stands in release 2.1's place, so its spine pins are 2.1's
+set spine_pins_from      build/wmc_top_eco/7_final.def
