@@ -130,6 +130,7 @@ probes:
 	$(call verdict_start,probes)
 	FLAT_GRID_LAYOUT_COMMAND='$(LAYOUT_COMMAND)' HANDOFF_TILE_SCOPE=$(HANDOFF_TILE_SCOPE) \
 	    HANDOFF_TOP_SCOPE=$(HANDOFF_TOP_SCOPE) PROBE_TOP=$(SIGNED_TOP_BUILD) PROBE_TOP_SIGNOFF=$(SIGNED_TOP_SIGNOFF) \
+	    PROBE_TILE=$(TILE_BUILD) PROBE_TILE_SDC=$(TILE_SDC) PROBE_TILE_SIGNOFF=$(SIGNED_TILE_SIGNOFF) \
 	    PROBE_ACTIVITY=$(ACTIVITY_BUILD) tests/cases/probes.sh
 	$(call verdict_pass,probes)
 
@@ -151,6 +152,8 @@ flat-ir-grid: $(ACTIVITY_BUILD)/wmc_top.saif
 	    --layout-command '$(LAYOUT_COMMAND)' --solve-command '$(FLAT_GRID_SOLVER)' \
 	    --threads $(THREADS) --minutes $(FLAT_GRID_MINUTES) --top-def $(SIGNED_TOP_BUILD)/7_final.def \
 	    --sources $(SIGNED_TOP_BUILD)/bump_sources.toml --top-signoff $(SIGNED_TOP_SIGNOFF) \
+	    --tile-def $(TILE_BUILD)/7_final.def --tile-db $(TILE_BUILD)/7_final.odb --tile-spef $(TILE_BUILD)/7_final.spef \
+	    --tile-netlist $(TILE_BUILD)/7_final.v --tile-lef $(TILE_BUILD)/$(TILE).lef --tile-signoff $(SIGNED_TILE_SIGNOFF) \
 	    --saif $(ACTIVITY_BUILD)/wmc_top.saif --out $(FLAT_GRID_OUT) $(FLAT_GRID_FLAGS); \
 	    status=$$?; grep -E 'Elapsed|Maximum resident' $(FLAT_GRID_OUT)/time.txt; exit $$status
 
@@ -187,7 +190,8 @@ signoff-top:
 
 flat-ir:
 	$(call verdict_start,flat-ir)
-	python3 scripts/flat_ir.py --top-ir $(SIGNED_TOP_SIGNOFF)/ir --top-def $(SIGNED_TOP_BUILD)/7_final.def
+	python3 scripts/flat_ir.py --top-ir $(SIGNED_TOP_SIGNOFF)/ir --top-def $(SIGNED_TOP_BUILD)/7_final.def \
+	    --tile-ir $(SIGNED_TILE_SIGNOFF)/ir --tile-lef $(TILE_BUILD)/$(TILE).lef
 	$(call verdict_pass,flat-ir)
 
 flat-ir-grid-step:
@@ -245,7 +249,7 @@ ir-before: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
 	-signoff run $(TOP_CONFIG) -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
 	    --only power,ir -j $(THREADS) --out $(TOP_BEFORE_SIGNOFF)
 	rm -f $(FLAT_BEFORE)/VDD.flat_ir.png $(FLAT_BEFORE)/VSS.flat_ir.png
-	-python3 scripts/flat_ir.py --tile-ir $(TILE_BEFORE_SIGNOFF)/ir --top-ir $(TOP_BEFORE_SIGNOFF)/ir \
+	-python3 scripts/flat_ir.py --tile-ir $(TILE_BEFORE_SIGNOFF)/ir --top-ir $(TOP_BEFORE_SIGNOFF)/ir --tile-lef $(TILE_BUILD)/$(TILE).lef \
 	    --top-def $(TOP_BEFORE)/7_final.def --out $(FLAT_BEFORE)
 	ls $(foreach rail,VDD VSS,$(TILE_BEFORE_SIGNOFF)/ir/$(rail).voltage.csv \
 	    $(TOP_BEFORE_SIGNOFF)/ir/$(rail).voltage.csv $(FLAT_BEFORE)/$(rail).flat_ir.png) > /dev/null

@@ -21,6 +21,9 @@ mkdir -p "$BUILD"
 top=${PROBE_TOP:-build/wmc_top}
 signoff=${PROBE_SIGNOFF:-build/signoff}
 top_signoff=${PROBE_TOP_SIGNOFF:-$signoff/wmc_top}
+tile=${PROBE_TILE:-build/wmc_tile}
+tile_sdc=${PROBE_TILE_SDC:-constraints/wmc_tile.func.sdc}
+tile_signoff=${PROBE_TILE_SIGNOFF:-$signoff/wmc_tile}
 activity=${PROBE_ACTIVITY:-build/activity}
 
 passed=0
@@ -84,10 +87,11 @@ expect_fail abstract_strap 'OBS on M8 .* over the keep-out' python3 scripts/chec
 # Layout targets
 # --------------------------------------------------------------
 
-targets=(python3 scripts/check_targets.py --top-netlist "$top/7_final.v" --top-def "$top/7_final.def")
+targets=(python3 scripts/check_targets.py --tile-netlist "$tile/7_final.v" --tile-def "$tile/7_final.def"
+    --tile-lef "$tile/wmc_tile.lef" --top-netlist "$top/7_final.v" --top-def "$top/7_final.def")
 
 # Utilization: the tile's rows cut by a tenth
-python3 - build/wmc_tile/7_final.def "$BUILD/tile_rows.def" <<'PYTHON'
+python3 - "$tile/7_final.def" "$BUILD/tile_rows.def" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 cut = lambda found: f"{found.group(1)}{int(int(found.group(2)) * 0.9)}{found.group(3)}"
@@ -111,12 +115,12 @@ made channels "$BUILD/top_channel.def" && \
     expect_fail channels '^MISS  channels' "${targets[@]}" --top-def "$BUILD/top_channel.def"
 
 # SLVT share: every RVT cell of the tile swapped for SLVT
-sed -E 's/^(\s*[A-Za-z0-9]+)_ASAP7_75t_R(\s)/\1_ASAP7_75t_SL\2/' build/wmc_tile/7_final.v > "$BUILD/tile_slvt.v"
+sed -E 's/^(\s*[A-Za-z0-9]+)_ASAP7_75t_R(\s)/\1_ASAP7_75t_SL\2/' "$tile/7_final.v" > "$BUILD/tile_slvt.v"
 made slvt "$BUILD/tile_slvt.v" && \
     expect_fail slvt '^MISS  SLVT share' "${targets[@]}" --tile-netlist "$BUILD/tile_slvt.v"
 
 # Outline: each level's die one site (54 nm) wider than the fixed outline
-python3 - build/wmc_tile/4_place.def "$BUILD/tile_outline.def" <<'PYTHON'
+python3 - "$tile/4_place.def" "$BUILD/tile_outline.def" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 wider = lambda found: f"{found.group(1)}{int(found.group(2)) + 54}{found.group(3)}"
@@ -139,13 +143,13 @@ if moved == 1:
 PYTHON
 made top_outline "$BUILD/top_outline.def" && \
     expect_fail top_outline '^MISS  outline' python3 scripts/check_floorplan.py wmc_top "$BUILD/top_outline.def" \
-        --lef build/wmc_tile/wmc_tile.lef
+        --lef "$tile/wmc_tile.lef"
 
 # --------------------------------------------------------------
 # Scan shift: the first scan input of the tile tied low
 # --------------------------------------------------------------
 
-python3 - build/wmc_tile/7_final.v "$BUILD/tile_broken_chain.v" <<'PYTHON'
+python3 - "$tile/7_final.v" "$BUILD/tile_broken_chain.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text, tied = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", text, count=1)
@@ -178,21 +182,25 @@ os.rename(sys.argv[2] + ".part", sys.argv[2])
 PYTHON
 made flat_timing "$BUILD/top_heavy.spef" && \
     expect_fail flat_timing 'FLAT TIMING FAIL: func setup at SS' env FLAT_CORNER=SS FLAT_MODE=func \
-        FLAT_TOP_NETLIST="$top/7_final.v" FLAT_TOP_SPEF="$BUILD/top_heavy.spef" \
-        FLAT_SESSIONS="SS func" FLAT_TIMING_OUT="$BUILD/flat_timing" THREADS="$THREADS" tools/flat_timing.sh
+        FLAT_TOP_NETLIST="$top/7_final.v" FLAT_TOP_SPEF="$BUILD/top_heavy.spef" FLAT_TILE_NETLIST="$tile/7_final.v" \
+        FLAT_TILE_SPEF="$tile/7_final.spef" FLAT_SESSIONS="SS func" FLAT_TIMING_OUT="$BUILD/flat_timing" \
+        THREADS="$THREADS" tools/flat_timing.sh
 
 # --------------------------------------------------------------
-# Tile pin budgets: the spine inputs' hold budget raised to 40 ps
+# Tile pin budgets: the reply inputs' hold budget raised to 80 ps
 # --------------------------------------------------------------
 
 # The top delivers 14 to 33 ps at the reply pins at FF over the release 2.0
-# builds, so a budget raised to 40 ps must show misses in that class, which
-# has none on the tile's SDC. The budget in the SDC is matched whatever its
-# value, so that a change of budget does not leave the probe without input.
-sed -E 's/^(set_input_delay .* -min )[0-9]+( +\$spine_inputs)$/\140\2/' constraints/wmc_tile.func.sdc > "$BUILD/tile_budget.sdc"
-if grep -q -- '-min 40 *\$spine_inputs' "$BUILD/tile_budget.sdc"; then
+# builds and 45 to 54 ps over those of the 1.12 GHz grade, so a budget
+# raised to 80 ps must show misses in that class, which has none on the
+# tile's SDC. The replies' budget sits on the spine inputs' line in release
+# 2.0's SDC and on a line of their own in the grade's, and is matched
+# whatever its value, so that a change of budget leaves the probe its input.
+sed -E 's/^(set_input_delay .* -min )[0-9]+( +\$(spine|reply)_inputs)$/\180\2/' "$tile_sdc" > "$BUILD/tile_budget.sdc"
+if grep -q -- '-min 80 *\$spine_inputs' "$BUILD/tile_budget.sdc"; then
     expect_fail flat_pins 'flat pins func hold at FF: spine-edge inputs, .* [1-9][0-9]* below budget' \
         env FLAT_TILE_SDC="$BUILD/tile_budget.sdc" FLAT_TOP_NETLIST="$top/7_final.v" FLAT_TOP_SPEF="$top/7_final.spef" \
+        FLAT_TILE_NETLIST="$tile/7_final.v" FLAT_TILE_SPEF="$tile/7_final.spef" \
         FLAT_SESSIONS="FF func" FLAT_TIMING_OUT="$BUILD/flat_pins" \
         THREADS="$THREADS" tools/flat_timing.sh
 else
@@ -229,7 +237,7 @@ PYTHON
 made handoff_timing "$copy/wmc_tile/wmc_tile.func.ss.sdc" && \
     expect_fail handoff_timing '^wmc_tile +func +SS +setup .*MISS$' env HANDOFF_FOLDER="$copy" \
         HANDOFF_SESSIONS="wmc_tile func SS" THREADS="$THREADS" sh -c "scripts/handoff_timing.sh && \
-        python3 scripts/handoff_compare.py --timing $copy/timing --signoff wmc_tile=$signoff/wmc_tile \
+        python3 scripts/handoff_compare.py --timing $copy/timing --signoff wmc_tile=$tile_signoff \
         --signoff wmc_top=$top_signoff"
 
 # --------------------------------------------------------------
@@ -250,7 +258,7 @@ for file in build/handoff/wmc_tile/* build/handoff/wmc_top/*; do
 done
 pins=$copy/pins
 mkdir -p "$pins"
-for level in "wmc_tile build/wmc_tile ${HANDOFF_TILE_SCOPE:?}" "wmc_top $top ${HANDOFF_TOP_SCOPE:?}"; do
+for level in "wmc_tile $tile ${HANDOFF_TILE_SCOPE:?}" "wmc_top $top ${HANDOFF_TOP_SCOPE:?}"; do
     read -r name layout scope <<< "$level"
     if [ -s "build/handoff/$name/$name.pins.saif" ]; then
         cp "build/handoff/$name/$name.pins.saif" "$pins/$name.pins.saif"
@@ -270,14 +278,14 @@ if scaled:
 PYTHON
 made handoff_power "$copy/wmc_tile/wmc_tile.pins.saif" && \
     expect_fail handoff_power '^wmc_tile .* MISS$' sh -c "make --no-print-directory handoff-power HANDOFF=$copy \
-        HANDOFF_SIGNOFF_TILE=$signoff/wmc_tile HANDOFF_SIGNOFF_TOP=$top_signoff THREADS=$THREADS || exit 1"
+        HANDOFF_SIGNOFF_TILE=$tile_signoff HANDOFF_SIGNOFF_TOP=$top_signoff THREADS=$THREADS || exit 1"
 
 # --------------------------------------------------------------
 # Flat IR: the tile's VDD map 30 mV lower
 # --------------------------------------------------------------
 
 mkdir -p "$BUILD/tile_ir"
-cp build/signoff/wmc_tile/ir/* "$BUILD/tile_ir/" 2>/dev/null
+cp "$tile_signoff"/ir/* "$BUILD/tile_ir/" 2>/dev/null
 python3 - "$BUILD/tile_ir/VDD.voltage.csv" <<'PYTHON'
 import csv, sys
 rows = list(csv.DictReader(open(sys.argv[1], newline="")))
@@ -291,7 +299,7 @@ if rows:
 PYTHON
 made flat_ir "$BUILD/tile_ir/VDD.voltage.csv" && \
     expect_fail flat_ir 'FLAT IR FAIL: .*VDD' python3 scripts/flat_ir.py --tile-ir "$BUILD/tile_ir" \
-        --top-ir "$top_signoff/ir" --top-def "$top/7_final.def" --out "$BUILD/flat_ir"
+        --tile-lef "$tile/wmc_tile.lef" --top-ir "$top_signoff/ir" --top-def "$top/7_final.def" --out "$BUILD/flat_ir"
 
 # --------------------------------------------------------------
 # Flat grid IR: no VDD bump, and the load raised to four times
@@ -312,7 +320,9 @@ if [ -z "$grid_command" ]; then
     failed=$((failed + 1))
 else
     grid=(python3 scripts/flat_grid_ir.py --layout-command "$grid_command" --top-def "$top/7_final.def"
-        --top-signoff "$top_signoff" --saif "$activity/wmc_top.saif")
+        --top-signoff "$top_signoff" --saif "$activity/wmc_top.saif" --tile-def "$tile/7_final.def"
+        --tile-db "$tile/7_final.odb" --tile-spef "$tile/7_final.spef" --tile-netlist "$tile/7_final.v"
+        --tile-lef "$tile/wmc_tile.lef" --tile-signoff "$tile_signoff")
     made flat_grid_bumps "$BUILD/no_vdd_bumps.toml" && \
         expect_fail flat_grid_bumps 'no feed point for VDD' "${grid[@]}" --tile-power signoff \
             --sources "$BUILD/no_vdd_bumps.toml" --out "$BUILD/flat_grid_bumps"
@@ -396,15 +406,18 @@ if count:
     open(sys.argv[2], "w").write(text)
 PYTHON
 made eco_start "$BUILD/eco_start.def" && \
-    expect_fail eco_start 'eco start: .* has md5 .*the ECO stops' sh -c "make --no-print-directory eco-start \
+    expect_fail eco_start 'eco start: .* has md5 .*the ECO stops' sh -c "make --no-print-directory RELEASE=2.1 eco-start \
         ECO_START_TOP_DEF=$BUILD/eco_start.def || exit 1"
 
 # --------------------------------------------------------------
 # ECO wiring: one held net of the signed top a track off
 # --------------------------------------------------------------
 
-# The first wire of the first routed net of release 2.0 ends 36 nm further
-python3 - "$top/7_final.def" "$BUILD/eco_wiring.def" <<'PYTHON'
+# The first wire of the first routed net of release 2.0 ends 36 nm further,
+# on the ECO's top, which a grade's make builds too
+eco_top=build/wmc_top_eco
+[ -s "$eco_top/7_final.def" ] || eco_top=$top
+python3 - "$eco_top/7_final.def" "$BUILD/eco_wiring.def" <<'PYTHON'
 import re, sys
 longer = lambda found: found.group(1) + str(int(found.group(2)) + 36) + " * )"
 text, count = re.subn(r"(\n *- _\d+_ [^;]*?\+ ROUTED \S+ \( \d+ \d+ \) \( )(\d+) \* \)", longer, open(sys.argv[1]).read(), count=1)
