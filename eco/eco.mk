@@ -36,6 +36,13 @@ eco-sources: $(ECO_SRC)/design.json
 # The copy's files come with it
 $(filter-out $(ECO_SRC)/design.json,$(ECO_RTL)): $(ECO_SRC)/design.json ;
 
+# Two clean builds of release 2.0 at eight threads gave these final DEFs
+# byte for byte. Any other start stops the ECO, since the netlist patch
+# names release 2.0's nets. The ECO's own clean builds gave its final DEF.
+ECO_START_TILE_MD5 := 022284a6ed050faafbe3c328ad07b8ac
+ECO_START_TOP_MD5  := 36561ab24a09e3add71351878349dbcb
+ECO_FINAL_TOP_MD5  := d31679cfca705e05bc70824f8bdb994e
+
 # The ECO starts from release 2.0's build folders, so a grade's make,
 # whose folders are its own, builds release 2.1 by a make of its own
 ifeq ($(GRADE),)
@@ -60,12 +67,6 @@ eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 # Start: release 2.0's routed databases
 # --------------------------------------------------------------
 
-# Two clean builds of release 2.0 at eight threads gave these final DEFs
-# byte for byte. Any other start stops the ECO, since the netlist patch
-# names release 2.0's nets.
-ECO_START_TILE_MD5 := 022284a6ed050faafbe3c328ad07b8ac
-ECO_START_TOP_MD5  := 36561ab24a09e3add71351878349dbcb
-ECO_FINAL_TOP_MD5  := d31679cfca705e05bc70824f8bdb994e
 ECO_START_TILE_DEF ?= $(TILE_BUILD)/7_final.def
 ECO_START_TOP_DEF  ?= $(TOP_BUILD)/7_final.def
 

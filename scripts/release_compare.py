@@ -6,7 +6,8 @@
 builds, and each build's hold-buffer tables (hold_classes.rpt), and prints a
 table of the figures that the releases are compared on. A build given as
 NAME=BUILD:TOP takes its top level from the folders named TOP (an ECO's
-sign-off run and layout), and its frozen figures are added. With --after alone,
+sign-off run and layout), and its frozen figures are added, and
+NAME=BUILD:TOP:TILE its tile from those named TILE (a speed grade's). With --after alone,
 the one build's figures are printed, for a release whose earlier build is no
 longer at hand and whose figures stand in its run record. A missing file or
 figure fails the run."""
@@ -58,13 +59,14 @@ def main():
     for item in (arguments.before, arguments.after):
         if item:
             name, build = item.split("=", 1)
-            build, _, top = build.partition(":")
-            builds.append((name, build, top or "wmc_top"))
+            build, _, folders = build.partition(":")
+            top, _, tile = folders.partition(":")
+            builds.append((name, build, top or "wmc_top", tile or "wmc_tile"))
 
     columns = []
     for level in LEVELS:
-        for name, build, top in builds:
-            folder = top if level == "wmc_top" else level
+        for name, build, top, tile in builds:
+            folder = top if level == "wmc_top" else tile
             figures = json.loads((Path(build) / "signoff" / folder / "report.json").read_text())["figures"]
             values = [render(figures) for _, render in FIGURES]
             values.insert(5, f"{hold_buffers(build, folder):,}")
