@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/rules.mk",
     "sdc": [
-      "constraints/wmc_tile.func.sdc"
+      "constraints/wmc_tile_g112.func.sdc"
     ]
   },
   "goal": {

@@ -90,7 +90,7 @@
   "flow": {
     "config": "flow/rules.mk",
     "sdc": [
-      "constraints/wmc_top.func.sdc"
+      "constraints/wmc_top_g112.func.sdc"
     ]
   },
   "goal": {
