@@ -58,7 +58,7 @@ pad_clock_cells $clock_cell_padding
 # --------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $estimate_hold_margin

@@ -132,7 +132,7 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # port strip straight across from their die pins and tile pins.
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports -slew_margin $slew_margin
+repair_design -case_ports
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

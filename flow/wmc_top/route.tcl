@@ -38,7 +38,13 @@ global_route -congestion_report_file $reports/congestion.rpt
 # --------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin
+foreach port $design_repair_free_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_design
+foreach port $design_repair_free_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 
 # Hold is repaired ahead of setup as well, because setup repair that
 # leaves a hold miss behind is taken back whole

@@ -122,8 +122,9 @@ set tile_max_fast_offset  {}
 
 set cts_setup_margin     10
 set hold_margin          3
-# Share of each slew limit kept free by design repair, in percent
-set slew_margin          0
+# Ports that the SDC holds at 0 and whose nets design repair on global
+# routes must see all the same, since the sign-off limits their slew
+set design_repair_free_ports {}
 set estimate_hold_margin -0.5
 
 # Flat, the tiles' registers pull the mean clock arrival about 7 ps ahead

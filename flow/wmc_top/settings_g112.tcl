@@ -23,9 +23,10 @@ set port_hold_allowance  24
 # against 30 ps more of setup as well
 set port_setup_allowance 30
 
-# The sign-off read 9 pins of one inverter's net in the spine 13 % over the
-# 320 ps slew limit where the router's own extraction read them under it
-set slew_margin          20
+# The core reset synchronizer's scan bypass gates test_mode, which the
+# functional SDC holds at 0, so the repair saw no slew on the bypass net
+# and left 9 pins of it at up to 368 ps at SS against the 320 ps limit
+set design_repair_free_ports {test_mode}
 
 # --------------------------------------------------------------
 # Pins
