@@ -47,13 +47,16 @@ set outside [at_mean_arrival clk]
 # Each budget is the time that the top delivers at the tile pins, flat at
 # SS and FF (Specification, section 10.6), with at least 35 ps kept for
 # setup and 10 ps for hold. sm_req_valid comes earliest of the SM inputs
-# and has the longest path behind its pin.
+# and has the longest path behind its pin. The SM inputs hold from -30 ps,
+# because the tiles' clocks at FF moved by up to 14 ps between top builds
+# and left 9.0 ps of margin against -25 ps, and the SM outputs from -25 ps,
+# which the tile holds with no buffer in the top's port strips.
 set sm_inputs  [get_ports {sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
 set sm_valid   [get_ports sm_req_valid]
 set sm_outputs [get_ports {sm_req_ready sm_rsp_*}]
 set_input_delay  {*}$outside -max 490 $sm_inputs
 set_input_delay  {*}$outside -max 485 $sm_valid
-set_input_delay  {*}$outside -min -25 [list {*}$sm_inputs {*}$sm_valid]
+set_input_delay  {*}$outside -min -30 [list {*}$sm_inputs {*}$sm_valid]
 set_output_delay {*}$outside -max 500 $sm_outputs
 set_output_delay {*}$outside -min -25 $sm_outputs
 

@@ -49,7 +49,7 @@ set_input_delay  {*}$outside -min 0    $inputs
 set_input_delay  {*}$outside -min 10   [get_ports {rst_n enable issue*_credit reply*_valid}]
 set_input_delay  {*}$outside -min 35   [get_ports {reply*_data* reply*_tag* reply*_sector*}]
 set_input_delay  {*}$outside -min -5   [get_ports scan_in*]
-set_input_delay  {*}$outside -min -25  [get_ports {sm_req_valid sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
+set_input_delay  {*}$outside -min -30  [get_ports {sm_req_valid sm_req_beat* sm_req_addr* sm_req_mask* sm_req_write sm_req_tag*}]
 set_output_delay {*}$outside -max 3400 $outputs
 set_output_delay {*}$outside -min 0    $outputs
 set_output_delay {*}$outside -min -25  [get_ports {sm_req_ready sm_rsp_*}]

@@ -65,14 +65,14 @@ sdc  = ["constraints/wmc_tile_g112.shift.sdc"]
 [[timing.port]]
 name      = "sm_req_valid"
 modes     = ["func"]
-input_ns  = [-0.025, 0.485]
+input_ns  = [-0.030, 0.485]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "sm*"
 modes     = ["func"]
-input_ns  = [-0.025, 0.49]
+input_ns  = [-0.030, 0.49]
 output_ns = [-0.025, 0.50]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0

@@ -106,12 +106,16 @@ proc tighten_view {lib report} {
 # output arcs down by as much.
 proc margin_hold_view {lib report margins} {
     set moves {}
+    set untimed {}
     dict for {pattern margin} $margins {
+        set timed 0
         foreach port [get_ports $pattern] {
             set slack [get_property $port slack_min]
             if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e6} {
-                error "no hold slack at [get_full_name $port]"
+                lappend untimed [get_full_name $port]
+                continue
             }
+            incr timed
             set delta [expr {$slack + $margin}]
             if {[get_property $port direction] eq "input"} {
                 dict set moves [get_full_name $port] [list $delta hold_rising {rise_constraint fall_constraint}]
@@ -119,9 +123,13 @@ proc margin_hold_view {lib report margins} {
                 dict set moves [get_full_name $port] [list [expr {-$delta}] rising_edge {cell_rise cell_fall}]
             }
         }
-    }
-    if {![dict size $moves]} {
-        error "no port matches the hold view margins $margins"
+        if {!$timed} {
+            error "no timed port matches $pattern of the hold view margins"
+        }
     }
     write_moves $report "Arcs of the fast view moved to each port's hold budget and margin, ps" [move_view_arcs $lib $moves]
+    # Unread inputs, such as the byte bits of the SM addresses, have no path
+    set channel [open $report a]
+    puts $channel "# Untimed, not moved: $untimed"
+    close $channel
 }
