@@ -92,12 +92,15 @@ set_output_delay {*}$outside -min -20 $spine_outputs
 # Scan ports
 # scan_en is held at 0 in this mode and only reaches the flops through
 # its buffer tree, so it keeps 400 ps. Chain ends are timed as spine
-# ports, at the times the top delivers (up to 651 ps at SS in release 2.1).
+# ports, at the times the top delivers (up to 651 ps at SS in release 2.1
+# and 643 ps in the grade's builds). The scan inputs take 680 ps, since the
+# reply buffer's first scan flops hold against clocks 25 ps after the mean
+# at FF, which takes setup at SS.
 set_input_delay  {*}$outside -max 400 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set scan_ports_in  [get_ports scan_in*]
 set scan_ports_out [get_ports scan_out*]
-set_input_delay  {*}$outside -max 690 $scan_ports_in
+set_input_delay  {*}$outside -max 680 $scan_ports_in
 set_input_delay  {*}$outside -min -5  $scan_ports_in
 set_output_delay {*}$outside -max 690 $scan_ports_out
 set_output_delay {*}$outside -min 0   $scan_ports_out

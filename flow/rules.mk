@@ -117,7 +117,7 @@ $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/digests/cts
 	    FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE_BUILD)/reports FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_COMMAND) $(TILE_FLOW)/cts.tcl)
 
-$(TILE_BUILD)/digests/route: $(TILE_BUILD)/5_cts.odb $(TILE_SDC) $(TILE_FLOW)/route.tcl \
+$(TILE_BUILD)/digests/route: $(TILE_BUILD)/5_cts.odb $(TILE_SDC) $(TILE_FLOW)/route.tcl $(TILE_FLOW)/hold_eco.tcl \
         $(TILE_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call digest,$(LAYOUT_TOOL))
 

@@ -150,7 +150,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "scan*"
 modes     = ["func"]
-input_ns  = [-0.005, 0.69]
+input_ns  = [-0.005, 0.68]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 

@@ -84,6 +84,12 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 if {[info exists env(FLOW_HOOKS)]} {
     remove_fillers
     source [file join $env(FLOW_HOOKS) route.tcl]
+    if {$hold_eco_cell ne ""} {
+        source [file join [file dirname [info script]] hold_eco.tcl]
+        unset_dont_use [get_lib_cells $hold_eco_cell]
+        hold_eco $hold_eco_cell $hold_margin $hold_eco_setup_guard $reports
+        set_dont_use [get_lib_cells $hold_eco_cell]
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose -report_file_name $reports/route_placement.rpt

@@ -105,6 +105,12 @@ set route_setup_margin   5
 set estimate_hold_margin -0.5
 set hold_margin          3
 
+# A delay cell put ahead of each endpoint that repair leaves under the hold
+# margin on extraction, where its setup slack is over the guard (ps); none
+# in releases 2.0 and 2.1
+set hold_eco_cell        {}
+set hold_eco_setup_guard 40
+
 # --------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------

@@ -26,3 +26,13 @@ set hold_view_margins {
     event_*         12
     busy            12
 }
+
+# --------------------------------------------------------------
+# Repair after global and detailed routing
+# --------------------------------------------------------------
+
+# Hold repair can find no move at an endpoint whose setup is short as
+# well (a scan input of the reply buffer kept 0.5 ps under its margin with
+# 22.9 ps of setup slack and missed by 2.3 ps at sign-off). Such endpoints
+# take a delay cell where their setup slack allows it.
+set hold_eco_cell        HB1xp67_ASAP7_75t_R
