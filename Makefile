@@ -363,8 +363,8 @@ IR_TILE_LEF_before ?= $(TILE_BUILD)/$(TILE).lef
 IR_TOP_IR_before   ?= $(TOP_BEFORE_SIGNOFF)/ir
 IR_TOP_DEF_before  ?= $(TOP_BEFORE)/7_final.def
 IR_SOURCES_before  ?= $(TOP_BEFORE)/bump_sources.toml
-IR_TILE_RUN_before ?= run r26
-IR_FLAT_RUN_before ?= run r26
+IR_TILE_RUN_before ?= run $(if $(GRADE),r32,r26)
+IR_FLAT_RUN_before ?= run $(if $(GRADE),r32,r26)
 
 IR_TILE_IR_after  ?= $(SIGNED_TILE_SIGNOFF)/ir
 IR_TILE_DEF_after ?= $(TILE_BUILD)/7_final.def
@@ -372,8 +372,8 @@ IR_TILE_LEF_after ?= $(TILE_BUILD)/$(TILE).lef
 IR_TOP_IR_after   ?= $(SIGNED_TOP_SIGNOFF)/ir
 IR_TOP_DEF_after  ?= $(SIGNED_TOP_BUILD)/7_final.def
 IR_SOURCES_after  ?= signoff/$(TOP).sources.toml
-IR_TILE_RUN_after ?= run r28
-IR_FLAT_RUN_after ?= run r28
+IR_TILE_RUN_after ?= run $(if $(GRADE),r32,r28)
+IR_FLAT_RUN_after ?= run $(if $(GRADE),r32,r28)
 
 # Top of each colour scale in mV. Left empty, every map takes its own from
 # its worst point, so set these to compare the states at one scale.

@@ -362,3 +362,55 @@ capacity and the IR drop of the new gates.
 |        | left.                                |          |        | window, flat timing and pin margins are measured |                          |
 |        |                                      |          |        | again on 2.1.                                    |                          |
 +--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+
+6 Review of the release 2.2 plan
+================================
+
+Release 2.2 is the 1.12 GHz grade of release 2.1 (Specification, section 16).
+Its plan was reviewed by one reviewer who had the requirements, the plan, the
+locked limits of the grade and a fresh build of release 2.1 with its timing
+reports, looking at the budgets across the tile boundary at the shorter
+period, the sign-off's checks of the new configurations, and keeping releases
+2.0 and 2.1 buildable. The cases in the next table were found, each worked out
+on the 2.1 layouts, with the answer that the design and the runs give to it.
+
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| ID     | Failing case                         | Severity | Held   | Fix, or reason for none                          | Covered by               |
++========+======================================+==========+========+==================================================+==========================+
+| W1     | The reply pins cannot close setup at | high     | no     | The reply hold budget rises to 35 ps and the     | r32 flat timing of       |
+|        | 892 ps while the tile keeps their    |          |        | tile's reply inputs take no hold buffer. The     | builds 2, 3 and 6, tile  |
+|        | hold delay: 12 ps of margin against  |          |        | fast view asks the reply pins for the budget and | hold classes             |
+|        | 35, about 113 ps of hold delay in    |          |        | 24 ps, so the top puts the delay on the near     |                          |
+|        | the tile that only column 3 needs.   |          |        | tiles' drops. No tile's mean comes after the     |                          |
+|        |                                      |          |        | spine's at FF. Replies keep 57.5 ps of setup and |                          |
+|        |                                      |          |        | 10.3 ps of hold margin over three builds.        |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| W2     | The period, budgets and flavours sit | high     | no     | RELEASE=2.2 selects the grade's own SDCs,        | make release-starts, the |
+|        | in files that 2.0 and 2.1 build      |          |        | design files, settings and folders. New settings | CI's placed tile sum     |
+|        | from, so an edit for 892 ps moves    |          |        | default to 2.0's behaviour, and every make that  |                          |
+|        | 2.0's layouts and stops the ECO.     |          |        | builds 2.0 or 2.1 checks 022284a6, 36561ab2 and  |                          |
+|        |                                      |          |        | d31679cf. CI holds the placed 2.0 tile to its    |                          |
+|        |                                      |          |        | sum.                                             |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| W3     | ``sm_req_valid`` starts 16 ps short  | high     | no     | The SM outputs hold inside the tile (budget      | r32 flat timing, trial 7 |
+|        | with trial T5, whose repair at the   |          |        | -25 ps), and the tile synthesized at 892 ps      |                          |
+|        | SM output ports puts buffers into    |          |        | meets the unchanged 485 ps budget:               |                          |
+|        | the strips the SM inputs cross.      |          |        | ``sm_req_valid`` keeps 42.1 ps of setup margin.  |                          |
+|        |                                      |          |        | With T5's 12 ps at the SM output ports added,    |                          |
+|        |                                      |          |        | the grade's top came out byte for byte the same, |                          |
+|        |                                      |          |        | since those ports hold that much already, so the |                          |
+|        |                                      |          |        | suspected part of T5 places no buffer here. The  |                          |
+|        |                                      |          |        | 6.6 ps of T5 on release 2.0 was not traced, and  |                          |
+|        |                                      |          |        | that part of T5 was not taken.                   |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| W4     | Keeping 2.0's tile grid keeps the    | high     | no     | On the grade's placement the 5.4 um straps gave  | make ir-before-timing of |
+|        | 15.8 ps of setup that its straps     |          |        | +9.5 ps of setup against +3.6 ps with the first  | the grade's tile (r32)   |
+|        | gave back on the same placement.     |          |        | grid, so they give back nothing at 892 ps and    |                          |
+|        |                                      |          |        | stay at one pitch.                               |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
+| W5     | The flat IR and hand-off power of    | high     | no     | The activity run takes the period of the signed  | flat IR as one grid,     |
+|        | 1.12 GHz would come from a 1.06 GHz  |          |        | configuration's design file, measures the        | make handoff, probe      |
+|        | run, whose window opens 33 cycles    |          |        | back-to-back traffic and fails when the power    | activity_window          |
+|        | before the back-to-back traffic.     |          |        | window lies outside it (seen on W5's case and on |                          |
+|        |                                      |          |        | a window from 1000 ns).                          |                          |
++--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+

@@ -6,9 +6,10 @@ Warp Memory Coalescer Integration Notes
 =======
 
 ``wmc_top`` is a hardened block of 535.950 x 354.240 um on ASAP7 (releases
-2.0 and 2.1; release 1.1 is 550.638 x 362.880 um). It holds
+2.0, 2.1 and 2.2; release 1.1 is 550.638 x 362.880 um). It holds
 eight ``wmc_tile`` partitions and the spine, and is signed off at 943 ps at
-SS, 0.63 V, 100 C, with 5 % OCV and 28 ps of setup uncertainty. Ports,
+SS, 0.63 V, 100 C, with 5 % OCV and 28 ps of setup uncertainty, and at 892 ps
+in the 1.12 GHz grade, release 2.2. Ports,
 protocols and registers are given in the Interface document, and the
 design in the Specification.
 
@@ -23,6 +24,22 @@ section 9.2). REVISION at 0x03 reads 0x00000201, where release 2.0 reads 0,
 and a write of any value to a counter (0x10 to 0x1D) clears it, where release
 2.0 ignores the write. Drivers that wrote the counters expecting no effect
 must be checked.
+
+Release 2.2 is the 1.12 GHz speed grade of release 2.1: the same RTL, register
+map and function, signed off at 892 ps at SS with the same OCV and
+uncertainties (Specification, section 16). It is pin-compatible with release
+2.1. The outline, ports, pins, pin order, bump array and top grid are 2.1's,
+and the abstract keeps 2.1's outline, pins and sensor opening, so a chip
+floorplan built for 2.1 takes 2.2 in the same place. Both levels are built
+again from synthesis, so every view of both levels (GDS, LEF obstructions,
+Liberty, netlists, SPEF, SDC, SAIF) is new and must replace 2.1's; a 2.1 view
+must never be mixed with a 2.2 one. The top's port budgets are unchanged
+(380 ps on the SM ports, 470 ps on the cache ports, 2.5 ns on the register
+port), since they are the SMs' and the cache's delays, and so are the register
+clock (5 ns) and scan shift (10 ns). The latency and warp interval are the
+same in cycles, so they are 5.4 % shorter in time. Power rises with the clock
+(section 7), and REVISION still reads 0x00000201, since it names the release
+of the RTL.
 
 2 Hand-off files
 ================

@@ -393,7 +393,7 @@ cycle. Accesses work during the drain window.
 ----------------
 
 ``reg_addr`` is a word address. The registers of release 2.1 are listed in the
-next table. Reads of unmapped addresses return 0, and writes to them and to
+next table. Release 2.2, the 1.12 GHz grade of release 2.1, has the same map. Reads of unmapped addresses return 0, and writes to them and to
 read-only registers are ignored. Bits not listed read 0. Every register is in
 the core domain and is reset by the core reset.
 
@@ -420,7 +420,10 @@ counted, and an event in between may be either. REVISION is a constant.
 
 Release 2.0 reads differently at two places. Its address 0x03 is unmapped and
 reads 0, and its counters ignore writes. Software tells the releases apart by
-REVISION, which is 0 on release 2.0.
+REVISION, which is 0 on release 2.0. REVISION names the release of the RTL,
+and release 2.2 is release 2.1's RTL built for a faster clock, so it reads
+0x00000201 on both. A part's speed grade is known from the chip, not from the
+block.
 Clearing ENABLE bit i stops ``sm<i>_req_ready``. A warp that the tile has partly
 taken stays open until the bit is set again, and the tile's requests and
 returns go on.

@@ -1157,3 +1157,118 @@ and 998 nets and nothing more: no start cell removed, resized or moved. The
 tile is signed by its own configuration, and the ECO's run finds the tile's
 whole run on the same GDS. The figures of the ECO against release 2.0 are
 recorded with the release.
+
+16 Release 2.2, the 1.12 GHz grade
+==================================
+
+Release 2.2 is a faster speed grade of release 2.1: the same RTL (the tile's
+in ``rtl/``, the top's as release 2.1's patched copy), bench, register map and
+function, built again from synthesis and closed at 892 ps at SS, 0.63 V,
+100 C with 5 % OCV, 28 ps of setup and 8 ps of hold uncertainty. That is
+51 ps (5.4 %) less than release 2.1's cycle. It is pin-compatible with
+release 2.1: the outline and floorplan of release 2.0, the spine, strips,
+channels and keep-out, the top's grid and bump array, and the top's ports,
+pins and pin order stay, and the top's port budgets, the register clock and
+scan shift keep their times. No RTL changes, so REVISION reads 0x0201.
+
+16.1 Sources
+------------
+
+``make RELEASE=2.2`` selects the grade, ``g112``. Its levels build in folders
+of their own (``build/wmc_tile_g112``, ``build/wmc_top_g112``) from their own
+constraints (``constraints/*_g112.*.sdc``), design files
+(``designs/*_g112.json``, ``period_ns`` and ``target_ns`` 0.892), settings
+(``flow/*/settings_g112.tcl``, read after a level's own settings) and sign-off
+configurations (``signoff/wmc_tile_g112.toml`` and ``wmc_top_g112.toml``, each
+including the locked limits file of its name). The files that releases 2.0 and
+2.1 build from change only by settings whose defaults keep their behaviour,
+and every make that builds them holds their final DEFs to the sums of their
+releases: ``022284a6`` (tile), ``36561ab2`` (top) and ``d31679cf`` (2.1's
+top). The grade's make builds release 2.0 and release 2.1's ECO first, in a
+make of their own, since its configurations freeze the tile's ports and outline
+against release 2.0's tile, and the top's ports, pins, pin order and outline
+against release 2.1's top. The top takes its spine pins exactly from release
+2.1's routed DEF, because the pin placer follows the netlist, and the SM pins
+follow the tile pins as in release 2.0.
+
+16.2 Port budgets
+-----------------
+
+The tile's budgets keep release 2.1's where the top delivers well inside them,
+and move where the shorter cycle needs it. The top's own paths at the tile
+outputs take no more time than in release 2.1, so the issue, event and busy
+outputs and the scan ports give the tile the cycle's 51 ps. The reply window
+is settled at the tile pins. The reply data keeps its 700 ps setup budget, and
+its hold budget rises from 10 to 35 ps, so that the tile holds its reply
+inputs with no delay of its own. The top delivers that hold with delay on the
+drops to the tiles nearest the spine's reply registers. Its repair sees the
+need in the tile's fast view, which asks at each reply pin for the budget and
+24 ps, because the top's hold check credits the clock path that the spine's
+reply registers share with the tiles (section 10.6). The spine registers that
+take the issue outputs, events and busy are repaired against those outputs'
+budgets and 12 ps in the same way. The SM outputs hold inside the tile, where
+they keep about 60 ps of hold slack at FF, against a budget of -25 ps, so the
+strips take no hold buffer on their account, and so do the SM inputs. The budgets of the functional
+mode are listed in the next table with the latest time that the top delivers
+at SS and the earliest at FF over three builds of the grade's top (builds 6,
+9 and 11 of run r32, all with the same reply window), and the least margin
+of any build against these budgets (ps).
+
+=======================  ===========  ======  ======  ==========  ======  ======
+Tile pins                Latest, SS   Setup   Margin  Earliest,   Hold    Margin
+                                      budget          FF          budget
+=======================  ===========  ======  ======  ==========  ======  ======
+SM inputs                449.7        490     40.3    -16.0       -30     14.0
+sm_req_valid             441.8        485     43.2    -15.3       -30     14.7
+replies (data, tag)      631.4        700     68.6    49.1        35      14.1
+reply valid bits         387.8        495     107.2   54.2        10      44.2
+credits and enable       494.8        620     125.2   41.0        10      31.0
+reset                    560.9        720     159.1   89.6        10      79.6
+scan inputs              643.4        680     36.6    9.5         -5      14.5
+SM outputs               447.9        500     52.1    2.6         -25     27.6
+issue outputs            508.2        610     101.8   -30.3       -50     19.7
+events and busy          512.4        610     97.6    7.2         -20     27.2
+scan outputs             635.7        690     54.3    55.1        0       55.1
+=======================  ===========  ======  ======  ==========  ======  ======
+
+Build 3 had a reply view margin of 20 ps and kept 10.3 ps of reply hold
+margin, with 16.0 ps in build 2. A margin of 28 ps (build 5) brought the far
+tiles' reply setup margin down to 1.6 ps. The SM inputs hold from -30 ps
+(-25 ps in release 2.1), because the tiles' mean clocks at FF moved by up to
+14 ps between builds with the same clock tree stage, and left 9.0 ps against
+-25 ps in build 9. Asking the top for that hold instead (build 10) put hold
+buffers into the port strips and cost the SM inputs 13 ps of setup margin.
+The scan inputs take 680 ps, because the reply buffer's first scan flops
+hold against clocks 25 ps after the tile's mean at FF: at 690 ps one of them
+kept 22.9 ps of setup and no hold repair could be placed (build 11). The tile clock pins' delay cells are
+chosen as in release 2.0, but none may leave a tile's mean after the spine's
+at FF, since each ps there is taken off the reply hold margin. The tiles then
+come 10 to 15 ps ahead of the spine at FF, which moves the flat mean earlier
+at FF and later at SS, so the cache inputs are repaired with 24 ps of hold
+(12 ps in release 2.1) and 30 ps of setup beyond their budgets.
+
+16.3 Closure
+------------
+
+The tile is synthesized at 892 ps, with LVT, RVT and SLVT cells chosen by
+slack, and repaired at each stage as in release 2.0. Its critical paths are
+the sort network's first layer and the SM inputs behind their pins, which the
+synthesis at the grade's period and the flavours close. In build 12 of run
+r32, 11.4 % of the tile's cells and 19.1 % of the top's are SLVT, 11.8 % of
+the block (3.7 % in release 2.1), and the SM inputs keep 39 ps of setup
+margin or more against their unchanged budgets. The tile keeps release 2.0's
+grid of M5 and M6 straps at 5.4 um. On build 6's tile placement the first
+grid of release 2.0 (10.8 um, ``FLOW_VARIANT=ir_before``) gave +3.6 ps of
+setup at SS at sign-off against +9.5 ps with the 5.4 um straps (run r32), so
+the straps give back no setup at this period, and a pitch relaxed over the
+sort network has nothing to win. The first grid drops 1.84 % on VDD at the
+south band's port buffers (0.8 % allowed), the 5.4 um grid 0.33 %. The top's design repair on global routes lifts the functional mode's hold
+of ``test_mode`` at 0, because the scan bypass of the core reset
+synchronizer gates it: held, the bypass net carries no transition in the
+router's timer, and its long branch to the reset's AO32 gates was left at up
+to 368 ps of slew at SS, which the sign-off judges against 320 ps. The
+register read path from the held address to ``read_data_core`` is timed at one core period with no
+exception. After the repair on extracted routes, a tile endpoint still under
+the hold margin at FF takes a delay cell ahead of its pin where its setup
+slack is over 40 ps, and the changed nets are routed again
+(``flow/wmc_tile/hold_eco.tcl``); build 12 needed none.

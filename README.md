@@ -40,6 +40,38 @@ section 5). The open item is release 2.0's margin: the tile pins' reply
 inputs keep 4.0 ps of their 10 ps hold margin, though every pin meets its
 budget (`signoff/pending`).
 
+### Release 2.2, the 1.12 GHz grade: in closure, not signed
+
+Release 2.2 is release 2.1's RTL built again from synthesis at 892 ps at SS,
+pin-compatible with release 2.1 (Specification, section 16; run r32).
+`make RELEASE=2.2 signoff` builds releases 2.0 and 2.1's ECO first, holds
+their final DEFs to their sums, and then builds and signs the grade's two
+levels with `signoff/wmc_tile_g112.toml` and `signoff/wmc_top_g112.toml`.
+Until the grade has passed one clean `make RELEASE=2.2 signoff` and its
+release runs, `make signoff` signs release 2.1, and this README's targets
+table gives release 2.1's figures.
+
+What stands (run r32): one clean `make RELEASE=2.2 signoff` of commit
+`369b5dc` rebuilt releases 2.0 and 2.1 with their sums and gave the grade's
+tile SIGNOFF PASS (28 checks); its top, whose layout equalled a dev build's
+byte for byte, failed the slew limit on the core reset's scan bypass net in
+that dev build's whole run, and the clean run was stopped. A second clean
+run, of commit `f89aaac`, found one tile hold miss of 2.3 ps at a scan input
+and was stopped too. Both are mended. On the last build (build 12, commit `2691814`), the
+tile passes the sign-off's slack and electrical checks (setup +4.5 ps, hold
++4.1 ps), the top's frozen pins, electrical and slack checks passed on build
+9 with the same top settings, and flat timing passes with every tile pin
+inside its budget: least margins 39.0 ps setup and 12.4 ps hold (the replies,
+which kept 12.4 to 24.8 ps over builds 9 to 12), the reply inputs with no hold delay in
+the tile. Open: the clean `make RELEASE=2.2 signoff` of one commit that
+exits 0, the release runs and `make handoff` of the grade, the table against
+release 2.1, the grade's IR maps and DRC draws on its GDS.
+
+For chip integration the grade is a faster part on 2.1's pins, pin order,
+outline, bump array and abstract outline, with every view new; for
+software nothing changes, and REVISION still reads 0x0201 (Integration
+Notes, section 1).
+
 ### What release 2.1 changes
 
 For software, the register map (Interface, section 9.2): REVISION at 0x03
@@ -223,8 +255,9 @@ row in `signoff/pending`.
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis,
 layout, simulation and equivalence), the sign-off command `signoff` (it is the project's sign-off; only SIGNOFF PASS is signed off), Verilator,
-OpenROAD for pictures, matplotlib for the IR maps (`python3 -m pip install matplotlib`),
-and the ASAP7 platform under `/opt/orfs/flow/platforms/asap7`.
+OpenROAD for pictures, matplotlib for the IR maps and pytest for the reference
+model's tests (`python3 -m pip install matplotlib pytest`; `make prerequisites`
+asks for both), and the ASAP7 platform under `/opt/orfs/flow/platforms/asap7`.
 Make `build/` a link to a folder outside the checkout if results should survive
 a clean clone.
 
@@ -242,7 +275,10 @@ a clean clone.
 | `make routed-hold` | worst hold slack at FF and the endpoints under the 3 ps repair margin of each level alone on the flow's extraction (run r25) |
 | `make flat-ir-grid` | the static IR of the block as one grid at 1.25 times the power-virus load, with its maps and the composed figure beside it, after the whole sign-off runs (runs r22 and r28; a step of `make signoff`) |
 | `make signoff` | its prerequisites first, then release 2.0's levels to GDS, the ECO of release 2.1 on the top, the whole sign-off run of the tile and of the ECO's top with `--record`, the project's own checks on the ECO's top, the stand-alone hand-off constraints against the sign-off, and the probes, every step run even after a failure and one verdict line for each at the end |
+| `make RELEASE=2.2 signoff` | release 2.0 and the ECO of release 2.1 to their final DEFs, held to their sums, then both levels of the 1.12 GHz grade from synthesis in `build/wmc_tile_g112/` and `build/wmc_top_g112/`, signed by `signoff/wmc_tile_g112.toml` and `signoff/wmc_top_g112.toml`, with every step of `make signoff` reading the grade |
+| `make RELEASE=2.1 signoff` | release 2.1 as above |
 | `make RELEASE=2.0 signoff` | the same for release 2.0 alone: its top is signed by `signoff/wmc_top.toml` and every step reads it |
+| `make release-starts`, `make release-sums` | release 2.0 and 2.1's final DEFs built in a make of their own and held to 022284a6, 36561ab2 and d31679cf (every layout of 2.0, 2.1 and 2.2 ends with the sums) |
 | `make prerequisites` | the commands and Python modules that `make signoff` calls, each missing one named |
 | `make eco` | the ECO of release 2.1 on release 2.0's routed top (`build/wmc_top_eco/`): start check, netlist patch written again and compared, patched RTL synthesized, layout, frozen comparison, GDS and views |
 | `make eco-sources` | the patched copy of the sources in `build/eco/src/` (RTL, bench, unit benches, model) |
@@ -268,8 +304,9 @@ a clean clone.
 | `tb/` | top-level testbench |
 | `tests/` | unit benches, simulation models of two kit cells, bad inputs of the own checks (`tests/cases/`) |
 | `model/` | Python reference model and the Murphi protocol models |
-| `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | layout stages of each level, OpenROAD commands |
+| `constraints/` | SDC of each level by mode (`func`, `shift`), the 1.12 GHz grade's with `_g112` |
+| `designs/` | design files of the tile and of the grade's levels |
+| `flow/` | layout stages of each level, OpenROAD commands, the grade's settings (`settings_g112.tcl`) and the release selection (`release.mk`) |
 | `tools/` | everything that names the tools, with their versions |
 | `scripts/` | the project's own checks, hand-off parasitics and stand-alone constraints, GDS merge, pictures and report excerpts |
 | `signoff/` | sign-off configurations, locked limits and open items |
