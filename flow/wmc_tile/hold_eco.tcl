@@ -21,6 +21,10 @@ proc hold_eco {cell margin setup_guard reports} {
         set pin [get_property $path endpoint]
         set hold [get_property $path slack]
         set setup [get_property $pin slack_max]
+        if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+            puts $channel [format "%-60s hold %6.1f setup %6.1f  left, a port" [get_full_name $pin] $hold $setup]
+            continue
+        }
         if {$setup < $setup_guard} {
             puts $channel [format "%-60s hold %6.1f setup %6.1f  left, setup under %s" \
                 [get_full_name $pin] $hold $setup $setup_guard]
@@ -30,14 +34,13 @@ proc hold_eco {cell margin setup_guard reports} {
         puts $channel [format "%-60s hold %6.1f setup %6.1f  %s" [get_full_name $pin] $hold $setup $cell]
     }
 
-    set block [ord::get_db_block]
     set index 0
     global_route -start_incremental
     foreach pin $pins {
-        set name [get_full_name $pin]
-        set net [[$block findITerm $name] getNet]
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
         insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_eco$index -net_name hold_eco_net$index
-        foreach changed [list $net [$block findNet hold_eco_net$index]] {
+        foreach changed [list $net [$iterm getNet]] {
             set wire [$changed getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
