@@ -247,6 +247,16 @@ row in `signoff/pending`.
 - The floorplan check of the top reads a routed DEF's relative wire
   coordinates as points and reports false keep-out faults on it; it is meant
   for the placed DEF, and its probe still fails on the moved outline.
+- The grade's top layout depends on the thread count: builds of the same
+  commit at 3 and 12 threads gave other final DEFs than at 8, while the tile
+  came out the same at 8 and 12 (run r32). The release sums and clean runs
+  use 8 threads.
+- The grade's tile pins move in their hold margins by up to 14 ps between top
+  builds with the same clock tree stage, through the tiles' clock arrivals at
+  FF; the budgets of Specification 16.2 keep 10 ps over builds 6, 9 and 11,
+  not over every possible build.
+- Trial T5's 6.6 ps setup loss at `sm_req_valid` on release 2.0 was not
+  traced; in the grade its part at the SM output ports places no buffer.
 - `SORT_WIDTH` 4 is accepted by the RTL and its unit benches, but not built.
 - The tile's 24,000-cell estimate was missed by a factor of two; the outline
   follows the real area.
