@@ -123,3 +123,20 @@ hours beside the other runs. One earlier clean run of ``28605a1`` and the
 dev runs beside it were lost when the disk filled (42 GB of old build
 folders were removed since) and the shell that started them was restarted;
 long runs now start in sessions of their own.
+
+4 State of build 12
+===================
+
+Build 12 (commit ``2691814``, tile ``4e35abbb``, top ``46876914``, dev
+build at eight threads) is the candidate for the grade's clean run. Its tile
+passes the sign-off's slack and electrical checks (setup +4.5 ps, hold
++4.1 ps), its top the frozen, electrical and slack checks, and flat timing
+passes with the least margins of the table in section 2. The tile's hold
+stage found no endpoint to mend; it was exercised once on the routed tile
+with a 5 ps margin (4 delay cells, the router at no violation, placement
+legal). Whole runs of build 12 were started beside CI and lost to the
+machine's memory (the tile's activity build was killed), so its power, IR,
+DRC and function figures at sign-off are those of build 6's tile (run
+``g112_tile_w1``: SIGNOFF PASS but for the record row, 16.2 mW, IR
+0.33 %) and were not taken again. DRC draws: tile seeds 71 and 72 on build
+12's GDS, no judged marker; the top's were not drawn.
