@@ -63,3 +63,5 @@ r29b,both,release,2557f6f,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"signoff run --rel
 r31a,both,make signoff,52dfdc1,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"release 2.1: clean clone at 8 threads rebuilds release 2.0 (final DEFs equal to r28's) and applies the register map ECO on the top (524 cells, 998 nets, 34272 untouched nets with 2.0's wiring, 0 router violations, 26 s); tile (27) and wmc_top_eco (31, frozen and goals) SIGNOFF PASS; every own check passes; hand-off constraints 24 of 24 equal; probes 19 of 19; exit 0; 2 h 18 min; 10.1 GB"
 r31c,both,DRC windows,52dfdc1,8,,,,,,,,0,,"drc check alone: tile seeds 31 to 39 drawn again and 47 to 67 (182 of 195 windows), top seed 34 on 2.1's GDS (596 of 1944 with the whole run); no judged marker"
 r31b,both,release,52dfdc1,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"signoff run --release on r31a's build: tile SIGNOFF PASS (28 checks; 49 min at -j 4) and wmc_top_eco SIGNOFF PASS (32 checks; 1 h 2 min at -j 6); make handoff exit 0 in 23 min (hand-off constraints 24 of 24 equal; SAIF power within 0.22 %); release 2.1"
+r32a,both,grade builds,2691814,8,56582,9295,52.1,4.5,0,4.1,0,,11.8,"1.12 GHz grade, twelve dev builds of both levels at 892 ps; build 12: tile sign-off setup +4.5 ps, hold +4.1 ps; top frozen, electrical and slack pass; flat +21.5/+4.3 ps on build 11; least tile pin margins 39.0 ps setup and 12.4 ps hold; no clean sign-off run yet"
+r32b,both,make signoff,369b5dc,8,,,,,,,,,,"clean make RELEASE=2.2 signoff runs of 14bdd22, 369b5dc and f89aaac, each stopped: empty sums in the grade make, the top's slew on the reset bypass net, one tile hold miss of 2.3 ps; 2.0 and 2.1 rebuilt with their sums in each; tile SIGNOFF PASS (28) on 369b5dc"
