@@ -34,6 +34,12 @@ proc hold_eco {cell margin setup_guard reports} {
         puts $channel [format "%-60s hold %6.1f setup %6.1f  %s" [get_full_name $pin] $hold $setup $cell]
     }
 
+    puts $channel "delay cells [llength $pins]"
+    close $channel
+    if {![llength $pins]} {
+        return 0
+    }
+
     set index 0
     global_route -start_incremental
     foreach pin $pins {
@@ -48,11 +54,7 @@ proc hold_eco {cell margin setup_guard reports} {
         }
         incr index
     }
-    puts $channel "delay cells $index"
-    close $channel
-    if {$index} {
-        detailed_placement
-    }
+    detailed_placement
     global_route -end_incremental
     return $index
 }
