@@ -17,7 +17,7 @@ package wmc_tb_pkg;
   localparam int CACHE_CREDITS      = 16;
   localparam int DRAIN_CYCLES       = 1024;
   localparam int CORE_RESET_MIN     = 8;
-  localparam int REGISTER_RESET_MIN = 4;
+  localparam int REGISTER_RESET_MIN = 5;
 
   // Every input changes this long (ns) after its clock edge. Verilator
   // runs the nonblocking assignments of an initial block as blocking
