@@ -405,7 +405,7 @@ Specification, section 9.
 Reset           Active  Clock        Minimum length at the pin
 ==============  ======  ===========  ======================================
 ``rst_n``       low     ``clk``      8 ``clk`` cycles
-``reg_rst_n``   low     ``reg_clk``  4 ``reg_clk`` cycles (20 ns)
+``reg_rst_n``   low     ``reg_clk``  5 ``reg_clk`` cycles (25 ns)
 ==============  ======  ===========  ======================================
 
 Scan runs in the ``shift`` mode with ``scan_en`` and ``test_mode`` held at 1,

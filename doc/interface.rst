@@ -160,7 +160,8 @@ Port                     Dir  Width  Budget  Edge   Description
 
 Every tile output comes from a flip-flop, and every tile input reaches a
 flip-flop through logic at most. The tile's issue port follows section 6 with an
-8-bit tag and its own credits, which start at 4 after reset.
+8-bit tag and its own credits, which start at 4 after reset. While
+``issue<p>_valid`` is low its other fields are not defined.
 
 4 SM request protocol
 =====================
@@ -228,8 +229,9 @@ that cycle ``sm<i>_rsp_mask`` names the delivered lanes, ``sm<i>_rsp_group`` the
 group, lane j of ``sm<i>_rsp_data`` the word of thread ``8 group + j`` and
 ``sm<i>_rsp_tag`` the warp's SM tag. Lanes outside the mask are not defined.
 While valid is low the mask is 0, and data, group and tag keep the values of
-the last delivered group, so an idle port does not toggle. The port has no
-ready, and the SM must take every cycle.
+the last delivered group, so an idle port does not toggle. After power-up and
+after a core reset they are not defined until the first delivery. The port has
+no ready, and the SM must take every cycle.
 
 Within the cache's contract every active thread of a load warp is delivered
 exactly once. The tile delivers one sector at a time, in the order in which its
@@ -259,8 +261,9 @@ ready, and a request is sent only against a credit.
 
 The request tag has the fields in the next table. It names exactly one line of
 one pass of one warp. A load's tag is not used again until every sector of that
-request has been delivered, and a store's tag can be used again once the store
-has left.
+request has been delivered, and a store's tag can be used again once its
+request has left the tile, so a newer request can reach the cache with that tag
+before the store does.
 
 =======  ============  ======================================
 Bits     Field         Meaning
@@ -326,8 +329,12 @@ must be held low for at least the length in the next table. ``test_mode`` must b
 Reset          Minimum low time        At
 =============  ======================  ==========
 ``rst_n``      8 ``clk`` cycles        7.5 ns
-``reg_rst_n``  4 ``reg_clk`` cycles    20 ns
+``reg_rst_n``  5 ``reg_clk`` cycles    25 ns
 =============  ======================  ==========
+
+These lengths and the timing of section 9.1 hold with a clk period of at most
+943 ps and a reg_clk period of at least 5 ns. ``reg_clk`` must run during both
+resets and throughout functional operation.
 
 8.2 Core reset
 --------------
@@ -450,6 +457,10 @@ Bits     Contents
 [9]      port 1 credit return above ``CACHE_CREDITS``
 [23:16]  tile i dropped a beat
 =======  ===================================================
+
+An error is shown within 8 clk cycles. A clear follows the counters' window: an
+error more than 8 clk cycles before ``reg_req`` rises is cleared, and one after
+``reg_ack`` rises stays set.
 
 10 Where requests meet
 ======================

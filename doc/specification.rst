@@ -104,10 +104,10 @@ beat buffer is deep enough for this rule never to drop a beat. S5 is the only
 stage that stalls, and its stall never reaches the sort network.
 
 At ``SORT_WIDTH`` 4 the beat in S0 is split into two half-beats (threads 0 to
-3, then 4 to 7) on consecutive cycles, and ready is low every other cycle, so a
-warp takes eight cycles at the port. Every stage after S0 then handles
-half-beats. The sort has three layers in two stages (S1 and S2), and S3 is
-either kept as a plain register or removed.
+3, then 4 to 7) on consecutive cycles, and ready is low in the cycle after each
+transfer, so a warp takes at least eight cycles at the port. Every stage after
+S0 then handles half-beats. The sort has three layers in two stages (S1 and S2),
+and S3 is removed.
 
 3.2 Latency
 -----------
@@ -134,8 +134,8 @@ Edge  Event
 The latency is therefore 13 cycles against a limit of 16, which leaves three
 cycles for stages that timing closure may add. In general it is the number of
 sort stages plus the number of steps in a warp plus 6. At ``SORT_WIDTH`` 4,
-with the sort in two stages and S3 removed, this gives 16 cycles, and 17 with
-S3 kept. The bench's ``first_line_latency`` figure confirms the count.
+with the sort in two stages and S3 removed, this gives 16 cycles. The bench's
+``first_line_latency`` figure confirms the count.
 
 4 Merge table and passes
 ========================
@@ -364,8 +364,8 @@ STATUS bit 0 is set during the window.
 The register block sits at the west end of the spine. Its reg_clk side
 captures ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` every
 cycle. The captured request is synchronized into clk by a ``wmc_sync2``, and
-the other fields, which are stable while the request is high, are read without
-a synchronizer.
+the other fields, which the master holds until reg_ack rises, are read without
+a synchronizer in the cycle of the access.
 
 The core side makes an access when the synchronized request is high, its own
 acknowledge (``ack_core``) is low and the core is not in reset. The access takes
@@ -465,13 +465,19 @@ cycles allows up to five register stages to be added to the tiles' reset path,
 which the layout may need to reach all eight tiles, and the spine must then
 stay in reset for two edges more than the added stages.
 
-The reg_clk side needs its synchronized reset low at three edges. The first
-clears the captured request and ``reg_ack``. The core sees the request fall and
-drops ``ack_core`` within four clk cycles (3.8 ns), which is less than one
-reg_clk period, and the two-flip-flop acknowledge synchronizer then shows it low
-by the third edge. A request taken after the reset can therefore not meet the
+The reg_clk side needs its synchronized reset low at four edges, R1 to R4,
+5 ns apart. R1 clears the captured request and ``reg_ack``. The request's wire
+to the core's synchronizer and ``ack_core``'s wire back to the acknowledge
+synchronizer are each bounded to one clk period (943 ps) by the functional
+constraints. Counting both legs at that bound and four clk cycles in the core,
+``ack_core`` is low at the acknowledge synchronizer's first stage within about
+5.7 ns of R1 (943 + 4 x 943 + 943 ps, with clock to output and setup), inside
+the two reg_clk periods (10 ns) before R3. R3 captures it and R4 passes it to
+the synchronizer's second stage, so ``reg_ack`` is low from the first edge after
+the reset. A request taken after the reset can therefore not meet the
 acknowledge of the access before it. With one cycle lost to the asynchronous
-start, this gives the 4 reg_clk cycles (20 ns) of Interface, section 8.1.
+start, this gives 5 reg_clk cycles (25 ns), the minimum of Interface, section
+8.1.
 
 10 Derived sizes and margins
 ============================
@@ -552,7 +558,7 @@ window starts only when the synchronized reset ends, so every earlier request
 is more than ``DRAIN_CYCLES`` old when the window closes. Stores are included,
 because a late store credit would otherwise be counted against a cache buffer
 that is already in use again. At 1.06 GHz the window is
-1.09 us, paid only after a core reset.
+0.97 us, paid only after a core reset.
 
 10.5 Timing budget
 ------------------
@@ -956,7 +962,7 @@ Run                 Content and checks
 ``reset_core``      ``rst_n`` alone at 8 cycles, in each beat of a warp, with requests outstanding,
                     and in each cycle of a register transfer. No SM transfer while the tile is in
                     reset. An access in the first cycle after the reset.
-``reset_reg``       ``reg_rst_n`` alone at 4 cycles, in each cycle of a register transfer, with SM
+``reset_reg``       ``reg_rst_n`` alone at 5 cycles, in each cycle of a register transfer, with SM
                     traffic running. An access in the first reg_clk cycle after the reset.
 ``reset_both``      Both resets at their minimum lengths from a random start state, with
                     different overlaps, followed by traffic and register accesses.
