@@ -345,7 +345,7 @@ clean:
 # routed top stays under 300 kB.
 PICTURE_RESOLUTION ?= 0.5
 
-doc/images/top_route.png: $(SIGNED_TOP_BUILD)/7_final.odb scripts/layout_picture.tcl
+doc/images/top_route$(GRADE_SUFFIX).png: $(SIGNED_TOP_BUILD)/7_final.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SIGNED_TOP_BUILD)/7_final.def PICTURE_LEFS="$(TOP_MACRO_LEFS)" \
 	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$@ openroad -exit -no_splash scripts/layout_picture.tcl
@@ -355,6 +355,7 @@ doc/images/top_route.png: $(SIGNED_TOP_BUILD)/7_final.odb scripts/layout_picture
 # and after the IR fixes. The maps depend on the sign-off results alone, so
 # that drawing them never starts the layout flow. Static pattern rules make a
 # missing result an error, where an implicit rule would keep the old map.
+# A grade's pictures carry its suffix, so that each release keeps its own.
 IR_STATES ?= before after
 
 IR_TILE_IR_before  ?= $(TILE_BEFORE_SIGNOFF)/ir
@@ -363,8 +364,8 @@ IR_TILE_LEF_before ?= $(TILE_BUILD)/$(TILE).lef
 IR_TOP_IR_before   ?= $(TOP_BEFORE_SIGNOFF)/ir
 IR_TOP_DEF_before  ?= $(TOP_BEFORE)/7_final.def
 IR_SOURCES_before  ?= $(TOP_BEFORE)/bump_sources.toml
-IR_TILE_RUN_before ?= run $(if $(GRADE),r32,r26)
-IR_FLAT_RUN_before ?= run $(if $(GRADE),r32,r26)
+IR_TILE_RUN_before ?= run $(if $(GRADE),r33,r26)
+IR_FLAT_RUN_before ?= run $(if $(GRADE),r33,r26)
 
 IR_TILE_IR_after  ?= $(SIGNED_TILE_SIGNOFF)/ir
 IR_TILE_DEF_after ?= $(TILE_BUILD)/7_final.def
@@ -372,8 +373,8 @@ IR_TILE_LEF_after ?= $(TILE_BUILD)/$(TILE).lef
 IR_TOP_IR_after   ?= $(SIGNED_TOP_SIGNOFF)/ir
 IR_TOP_DEF_after  ?= $(SIGNED_TOP_BUILD)/7_final.def
 IR_SOURCES_after  ?= signoff/$(TOP).sources.toml
-IR_TILE_RUN_after ?= run $(if $(GRADE),r32,r28)
-IR_FLAT_RUN_after ?= run $(if $(GRADE),r32,r28)
+IR_TILE_RUN_after ?= run $(if $(GRADE),r33,r28)
+IR_FLAT_RUN_after ?= run $(if $(GRADE),r33,r28)
 
 # Top of each colour scale in mV. Left empty, every map takes its own from
 # its worst point, so set these to compare the states at one scale.
@@ -381,13 +382,13 @@ IR_TILE_SCALE_MV ?=
 IR_FLAT_SCALE_MV ?=
 
 define ir_map_rules
-doc/images/ir_tile_$(1)_VDD.png doc/images/ir_tile_$(1)_VSS.png: doc/images/ir_tile_$(1)_%.png: \
+doc/images/ir_tile_$(1)$(GRADE_SUFFIX)_VDD.png doc/images/ir_tile_$(1)$(GRADE_SUFFIX)_VSS.png: doc/images/ir_tile_$(1)$(GRADE_SUFFIX)_%.png: \
 	    $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
 	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_TILE_SCALE_MV),--full-scale-mv $$(IR_TILE_SCALE_MV)) \
 	    --title "$(TILE) $$* static IR drop $(1) the fixes ($$(IR_TILE_RUN_$(1)))" \
 	    tile --ir $$(IR_TILE_IR_$(1)) --def $$(IR_TILE_DEF_$(1)) --limits signoff/$(TILE)$(GRADE_SUFFIX).limits.toml
 
-doc/images/ir_flat_$(1)_VDD.png doc/images/ir_flat_$(1)_VSS.png: doc/images/ir_flat_$(1)_%.png: \
+doc/images/ir_flat_$(1)$(GRADE_SUFFIX)_VDD.png doc/images/ir_flat_$(1)$(GRADE_SUFFIX)_VSS.png: doc/images/ir_flat_$(1)$(GRADE_SUFFIX)_%.png: \
 	    $$(IR_TOP_IR_$(1))/%.voltage.csv $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
 	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_FLAT_SCALE_MV),--full-scale-mv $$(IR_FLAT_SCALE_MV)) \
 	    --title "$(TOP) flat $$* static IR drop $(1) the fixes ($$(IR_FLAT_RUN_$(1)))" \
@@ -396,6 +397,6 @@ doc/images/ir_flat_$(1)_VDD.png doc/images/ir_flat_$(1)_VSS.png: doc/images/ir_f
 endef
 $(foreach state,$(IR_STATES),$(eval $(call ir_map_rules,$(state))))
 
-IR_MAPS := $(foreach state,$(IR_STATES),$(foreach level,tile flat,$(foreach rail,VDD VSS,doc/images/ir_$(level)_$(state)_$(rail).png)))
+IR_MAPS := $(foreach state,$(IR_STATES),$(foreach level,tile flat,$(foreach rail,VDD VSS,doc/images/ir_$(level)_$(state)$(GRADE_SUFFIX)_$(rail).png)))
 
-pictures: doc/images/top_route.png $(IR_MAPS)
+pictures: doc/images/top_route$(GRADE_SUFFIX).png $(IR_MAPS)
