@@ -5,9 +5,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-# Release built and signed: 2.1, or 2.0 alone, or 2.2, the 1.12 GHz grade
-# of 2.1
-RELEASE ?= 2.1
+# Release built and signed: 2.2, the 1.12 GHz grade of 2.1, or 2.1, or
+# 2.0 alone
+RELEASE ?= 2.2
 
 include tools/flow.mk
 include flow/rules.mk
