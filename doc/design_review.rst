@@ -379,10 +379,10 @@ on the 2.1 layouts, with the answer that the design and the runs give to it.
 +========+======================================+==========+========+==================================================+==========================+
 | W1     | The reply pins cannot close setup at | high     | no     | The reply hold budget rises to 35 ps and the     | r32 flat timing of       |
 |        | 892 ps while the tile keeps their    |          |        | tile's reply inputs take no hold buffer. The     | builds 2, 3 and 6, tile  |
-|        | hold delay: 12 ps of margin against  |          |        | fast view asks the reply pins for the budget and | hold classes             |
-|        | 35, about 113 ps of hold delay in    |          |        | 24 ps, so the top puts the delay on the near     |                          |
-|        | the tile that only column 3 needs.   |          |        | tiles' drops. No tile's mean comes after the     |                          |
-|        |                                      |          |        | spine's at FF. Replies keep 57.5 ps of setup and |                          |
+|        | hold delay: 12 ps of margin against  |          |        | fast view asks the reply pins for the budget and | hold classes; flat       |
+|        | 35, about 113 ps of hold delay in    |          |        | 24 ps, so the top puts the delay on the near     | timing of release run    |
+|        | the tile that only column 3 needs.   |          |        | tiles' drops. No tile's mean comes after the     | r33 (13.5 ps of reply    |
+|        |                                      |          |        | spine's at FF. Replies keep 57.5 ps of setup and | hold margin)             |
 |        |                                      |          |        | 10.3 ps of hold margin over three builds.        |                          |
 +--------+--------------------------------------+----------+--------+--------------------------------------------------+--------------------------+
 | W2     | The period, budgets and flavours sit | high     | no     | RELEASE=2.2 selects the grade's own SDCs,        | make release-starts, the |

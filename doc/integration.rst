@@ -249,7 +249,30 @@ top    shift  FF      6699.719         6699.719         3.534           3.534
 =====  =====  ======  ===============  ===============  ==============  ==============
 
 All 24 worst slacks equal the sign-off's to the thousandth of a ps. No
-endpoint fails in any session. The sessions run in OpenROAD, the timer of
+endpoint fails in any session.
+
+The worst slacks of the release 2.2 layouts, at 892 ps, are given in the
+next table, in ps, from the whole sign-off runs and ``make RELEASE=2.2
+handoff`` of run r33.
+
+=====  =====  ======  ===============  ===============  ==============  ==============
+Level  Mode   Corner  Setup, sign-off  Setup, hand-off  Hold, sign-off  Hold, hand-off
+=====  =====  ======  ===============  ===============  ==============  ==============
+tile   func   SS      4.543            4.543            14.573          14.573
+tile   func   TT      49.660           49.660           9.457           9.457
+tile   func   FF      70.436           70.436           4.066           4.066
+tile   shift  SS      6201.521         6201.521         14.573          14.573
+tile   shift  TT      6315.622         6315.622         9.457           9.457
+tile   shift  FF      6365.312         6365.313         4.066           4.066
+top    func   SS      27.017           27.017           19.679          19.679
+top    func   TT      143.615          143.615          12.171          12.171
+top    func   FF      198.356          198.356          4.022           4.022
+top    shift  SS      6515.017         6515.017         19.679          19.679
+top    shift  TT      6642.506         6642.506         12.171          12.171
+top    shift  FF      6690.922         6690.922         4.022           4.022
+=====  =====  ======  ===============  ===============  ==============  ==============
+
+The largest difference is 0.001 ps, and no endpoint fails in any session. The sessions run in OpenROAD, the timer of
 the sign-off. Two things in the timer matter to anyone who times these files
 again:
 
@@ -286,7 +309,14 @@ func      12.8         3.1         ``u_tile_4``, input register to a sort layer
 shift     6510.1       3.1         ``sm1_req_valid`` to the tile's ready flop
 ========  ===========  ==========  ==========================================
 
-Short excerpts of every report are kept in ``runs/excerpts/handoff_timing.txt``.
+On the release 2.2 layouts (run r33) flat timing gives setup +14.6 ps at
+SS in ``func`` (``u_spine.u_register_port.request_address[3]`` to
+``u_spine.u_registers.read_data_core[31]``) and +6547.7 ps in ``shift``,
+hold +4.2 ps at FF in both modes (inside ``u_tile_4``'s issue queue) and
++17.0 ps at SS.
+
+Short excerpts of every report are kept in ``runs/excerpts/handoff_timing.txt``
+(release 2.1) and ``runs/excerpts/handoff_timing_g112.txt`` (release 2.2).
 
 Each flat session also compares the time that the top delivers at every tile
 pin with the tile's own budget of that mode, counted from the mean register
@@ -303,7 +333,10 @@ and r28).
 The activity is that of the testbench's workload run (``+test=workload``,
 seed 1, 0.943 ns clock), in which every SM port takes a warp every four cycles
 with all threads active and both cache ports return a sector every cycle. It
-is taken over the sign-off power window, 1300 to 1860 ns of the run.
+is taken over the sign-off power window, 1300 to 1860 ns of the run. In
+release 2.2 the run's clock is 0.892 ns and the window 1229 to 1759 ns, inside
+the run's back-to-back traffic (1,196.6 to 1,763.9 ns at that clock), and the
+SAIF covers 495,558 nets over 529.848 ns.
 ``tools/activity.sh`` runs the testbench on the routed netlists of both levels,
 with two-state cell models that ``scripts/cell_models.py`` writes from the
 kit's Liberty, and ``tb/wmc_activity.cpp`` opens the SAIF at the first event
@@ -351,6 +384,16 @@ tile (``u_tile_0``)   14.777     14.745     -0.22 %     273,981 of 273,981
 top, own cells        20.863     20.870     +0.03 %     93,335 of 93,335
 ====================  =========  =========  ==========  ==================
 
+The same figures of release 2.2 (``make RELEASE=2.2 handoff`` and the whole
+runs of run r33) are given in the next table, in mW.
+
+====================  =========  =========  ==========  ==================
+Level                 Sign-off   Hand-off   Difference  Pins from the SAIF
+====================  =========  =========  ==========  ==================
+tile (``u_tile_0``)   16.409     16.362     -0.29 %     275,956 of 275,956
+top, own cells        21.817     21.831     +0.07 %     94,883 of 94,883
+====================  =========  =========  ==========  ==================
+
 The sign-off figures at this load are given in the next table. The drop of the
 two levels adds, and its limit is shared as the Specification, section 12,
 derives.
@@ -362,13 +405,21 @@ tile, power-virus load        r28          14.8 mW   0.29 %    0.26 %
 top, power-virus load         r28          139.1 mW  0.82 %    0.77 %
 flat, 1.25 times, composed    own check    ``-``     1.29 %    1.29 %
 flat, 1.25 times, one grid    own check    ``-``     1.26 %    1.04 %
+tile, release 2.2             r33          16.4 mW   0.37 %    0.29 %
+top, release 2.2              r33          153.1 mW  0.82 %    0.86 %
+flat, 1.25 times, composed,   own check    ``-``     1.49 %    1.44 %
+release 2.2
+flat, 1.25 times, one grid,   own check    ``-``     1.14 %    1.09 %
+release 2.2
 ============================  ===========  ========  ========  ========
 
 The flat limit is 3 % per rail. The maps of each rail, for the tile and flat
 across the block, before and after the IR fixes, are kept in ``doc/images/``
 as ``ir_tile_after_VDD.png``, ``ir_flat_after_VSS.png`` and so on, and the
 flat grid's maps of release 2.0 as ``ir_flat_grid_VDD.png`` and
-``ir_flat_grid_VSS.png``. Each has a
+``ir_flat_grid_VSS.png``; release 2.2's carry ``_g112`` in their names
+(``ir_tile_after_g112_VDD.png``, ``ir_flat_grid_g112_VDD.png`` and so on).
+Each has a
 scale in mV and in percent of the 0.7 V supply, the worst point, the bumps,
 the keep-out and the tile outlines.
 

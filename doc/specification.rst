@@ -1259,10 +1259,10 @@ at FF and later at SS, so the cache inputs are repaired with 24 ps of hold
 The tile is synthesized at 892 ps, with LVT, RVT and SLVT cells chosen by
 slack, and repaired at each stage as in release 2.0. Its critical paths are
 the sort network's first layer and the SM inputs behind their pins, which the
-synthesis at the grade's period and the flavours close. In build 12 of run
-r32, 11.4 % of the tile's cells and 19.1 % of the top's are SLVT, 11.8 % of
-the block (3.7 % in release 2.1), and the SM inputs keep 39 ps of setup
-margin or more against their unchanged budgets. The tile keeps release 2.0's
+synthesis at the grade's period and the flavours close. In the release
+layouts (run r33), 11.4 % of the tile's cells and 15.9 % of the top's are
+SLVT, 11.6 % of the block (3.7 % in release 2.1), and the SM inputs keep
+38.5 ps of setup margin or more against their unchanged budgets. The tile keeps release 2.0's
 grid of M5 and M6 straps at 5.4 um. On build 6's tile placement the first
 grid of release 2.0 (10.8 um, ``FLOW_VARIANT=ir_before``) gave +3.6 ps of
 setup at SS at sign-off against +9.5 ps with the 5.4 um straps (run r32), so
@@ -1277,4 +1277,10 @@ register read path from the held address to ``read_data_core`` is timed at one c
 exception. After the repair on extracted routes, a tile endpoint still under
 the hold margin at FF takes a delay cell ahead of its pin where its setup
 slack is over 40 ps, and the changed nets are routed again
-(``flow/wmc_tile/hold_eco.tcl``); build 12 needed none.
+(``flow/wmc_tile/hold_eco.tcl``); the release tile needed none.
+
+The release layouts close at SS with setup +4.5 ps at the tile and +27.0 ps
+at the top, and at FF with hold +4.1 and +4.0 ps. Flat, every tile pin lies
+inside its budget, with at least 38.5 ps of setup margin (an SM input) and
+13.5 ps of hold margin (a reply input), so the budgets keep the margins of
+section 10.6 on the release build (run r33).
