@@ -13,8 +13,9 @@ With --map, each window is also placed on the die's grid of 10 um windows
 the windows that no run drew are drawn as a map with north up. A window's file
 reaches 0.6 um past its cell of the grid, and a standard cell that crosses that
 edge is kept whole. A window is therefore placed at the one cell whose reach
-holds all but a few of its shapes, and the script fails on a file that fits no
-cell or more than one."""
+holds all but a few of its shapes, or, where two do, at the one that leaves
+fewer outside, and the script fails on a file that fits no cell or two cells
+equally."""
 
 import argparse
 import glob
@@ -138,6 +139,11 @@ def place(path, layout, extents, outline):
             high = round(origin + (candidate + 1) * pitch + reach)
             found[candidate] = strays(layout, axis, low, high, limit)
         fits = [candidate for candidate, number in found.items() if number <= limit]
+        # Where a sparse window fits two cells, the one that leaves fewer
+        # shapes outside is its own, unless both leave as many
+        if len(fits) > 1:
+            fewest = min(found[candidate] for candidate in fits)
+            fits = [candidate for candidate in fits if found[candidate] == fewest]
         if len(fits) != 1:
             tried = ", ".join(f"{name} {candidate} leaves {number if number <= limit else f'over {limit}'}"
                               for candidate, number in found.items())
