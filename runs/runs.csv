@@ -65,3 +65,5 @@ r31c,both,DRC windows,52dfdc1,8,,,,,,,,0,,"drc check alone: tile seeds 31 to 39 
 r31b,both,release,52dfdc1,8,49723,9157,51.6,1.7,0,3.0,0,0,3.7,"signoff run --release on r31a's build: tile SIGNOFF PASS (28 checks; 49 min at -j 4) and wmc_top_eco SIGNOFF PASS (32 checks; 1 h 2 min at -j 6); make handoff exit 0 in 23 min (hand-off constraints 24 of 24 equal; SAIF power within 0.22 %); release 2.1"
 r32a,both,grade builds,2691814,8,56582,9295,52.1,4.5,0,4.1,0,,11.8,"1.12 GHz grade, twelve dev builds of both levels at 892 ps; build 12: tile sign-off setup +4.5 ps, hold +4.1 ps; top frozen, electrical and slack pass; flat +21.5/+4.3 ps on build 11; least tile pin margins 39.0 ps setup and 12.4 ps hold; no clean sign-off run yet"
 r32b,both,make signoff,369b5dc,8,,,,,,,,,,"clean make RELEASE=2.2 signoff runs of 14bdd22, 369b5dc and f89aaac, each stopped: empty sums in the grade make, the top's slew on the reset bypass net, one tile hold miss of 2.3 ps; 2.0 and 2.1 rebuilt with their sums in each; tile SIGNOFF PASS (28) on 369b5dc"
+r33a,both,make signoff,ac7afc8,8,49803,9248,52.1,4.5,0,4.1,0,0,11.6,"clean make RELEASE=2.2 signoff of ac7afc8 exits 0 with 12 of 12 steps in 1 h 59 min (8 threads, 10.5 GB): wmc_tile_g112 SIGNOFF PASS (28 checks), wmc_top_g112 SIGNOFF PASS (31; setup +27.0 ps, hold +4.0 ps); flat +14.6/+4.2 ps; least tile pin margins 38.5 ps setup and 13.5 ps hold; probes 20 of 20; grade layouts tile 4e35abbb, top 8fc6b082"
+r33b,both,release,ac7afc8,8,49803,9248,52.1,4.5,0,4.1,0,0,11.6,"signoff run --release on r33a's build: tile SIGNOFF PASS (29 checks; 44 min at -j 4), wmc_top_g112 SIGNOFF PASS (32; 1 h 21 min at -j 4); make RELEASE=2.2 handoff exit 0 in 22 min (24 of 24 worst slacks within 0.001 ps; SAIF power within 0.29 %); release 2.2"
