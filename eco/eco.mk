@@ -154,6 +154,13 @@ $(ECO_TOP_BUILD)/$(TOP)_tt.lib $(ECO_TOP_BUILD)/$(TOP)_ff.lib: $(ECO_TOP_BUILD)/
 eco-views: $(ECO_TOP_BUILD)/$(TOP).lef $(ECO_TOP_BUILD)/$(TOP)_ss.lib $(ECO_TOP_BUILD)/$(TOP)_tt.lib \
     $(ECO_TOP_BUILD)/$(TOP)_ff.lib
 
+else
+
+# In a grade's make the ECO's layout targets stop with a pointer, rather
+# than doing nothing, since release 2.1 builds in a make of its own
+eco eco-synth eco-start eco-patch eco-layout eco-frozen eco-gds eco-views:
+	@echo "$@ builds release 2.1's ECO, in a make of its own: make RELEASE=2.1 $@"; exit 1
+
 endif
 
 # --------------------------------------------------------------

@@ -333,10 +333,10 @@ a clean clone.
 | `make RELEASE=2.0 signoff` | the same for release 2.0 alone: its top is signed by `signoff/wmc_top.toml` and every step reads it |
 | `make release-starts`, `make release-sums` | release 2.0 and 2.1's final DEFs built in a make of their own and held to 022284a6, 36561ab2 and d31679cf (every layout of 2.0, 2.1 and 2.2 ends with the sums) |
 | `make prerequisites` | the commands and Python modules that `make signoff` calls, each missing one named |
-| `make eco` | the ECO of release 2.1 on release 2.0's routed top (`build/wmc_top_eco/`): start check, netlist patch written again and compared, patched RTL synthesized, layout, frozen comparison, GDS and views |
+| `make RELEASE=2.1 eco` | the ECO of release 2.1 on release 2.0's routed top (`build/wmc_top_eco/`): start check, netlist patch written again and compared, patched RTL synthesized, layout, frozen comparison, GDS and views |
 | `make eco-sources` | the patched copy of the sources in `build/eco/src/` (RTL, bench, unit benches, model) |
 | `make eco-unit`, `make eco-model-test`, `make eco-function` | the unit benches, the reference model's tests and the sign-off's function checks of the patched copy |
-| `make eco-frozen` | release 2.0's top against the ECO's: cells added, removed, moved and resized, and the wiring of every net that the patch left alone |
+| `make RELEASE=2.1 eco-frozen` | release 2.0's top against the ECO's: cells added, removed, moved and resized, and the wiring of every net that the patch left alone |
 | `make own-checks` | flat timing, scan shift of both levels, the target check, the abstract check and the four-state runs, each a target of its own (`own-NAME`), with one verdict line for each |
 | `make probes` | each own check on a bad input, after `make signoff` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and a stand-alone SDC for every mode and corner of both levels, the power-virus SAIF and the timing reports in `build/handoff/`, after `make signoff`, failing when a worst slack differs from its sign-off runs by more than 1 ps or a level's power from its SAIF differs from the sign-off's by more than 5 % |
