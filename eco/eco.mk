@@ -11,7 +11,10 @@ ECO_NETLIST_PATCH := eco/$(TOP).netlist_patch
 ECO_RTL        = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_SDC       := constraints/$(TOP).func.sdc
 
-.PHONY: eco-sources eco-synth eco-start eco-patch eco-layout eco-frozen eco-gds eco-views eco
+# The ECO's layout targets, which only a release 2.1 make builds
+ECO_LAYOUT_TARGETS := eco eco-synth eco-start eco-patch eco-layout eco-frozen eco-gds eco-views
+
+.PHONY: eco-sources $(ECO_LAYOUT_TARGETS)
 
 # --------------------------------------------------------------
 # Patched copy of the sources
@@ -158,7 +161,7 @@ else
 
 # In a grade's make the ECO's layout targets stop with a pointer, rather
 # than doing nothing, since release 2.1 builds in a make of its own
-eco eco-synth eco-start eco-patch eco-layout eco-frozen eco-gds eco-views:
+$(ECO_LAYOUT_TARGETS):
 	@echo "$@ builds release 2.1's ECO, in a make of its own: make RELEASE=2.1 $@"; exit 1
 
 endif
