@@ -9,13 +9,20 @@ SHELL := /bin/bash
 # 2.0 alone
 RELEASE ?= 2.2
 
+# Python modules of the project's scripts, pinned in requirements.txt and
+# installed by make python-modules into a virtual environment under build/
+# that also sees the system's modules; every recipe finds its python3 there
+# first once it exists
+PYTHON_ENV  := $(CURDIR)/build/python
+export PATH := $(PYTHON_ENV)/bin:$(PATH)
+
 include tools/flow.mk
 include flow/rules.mk
 include eco/eco.mk
 include flow/release.mk
 
 .PHONY: pictures all layout handoff unit bench four-state model model-test own-checks probes signoff clean hold-classes scan-links \
-        flat-ir-grid clock-window port-hold-gap routed-hold prerequisites
+        flat-ir-grid clock-window port-hold-gap routed-hold prerequisites python-modules
 
 all: layout handoff
 
@@ -36,7 +43,7 @@ bench:
 four-state:
 	$(FOUR_STATE_COMMAND)
 
-model-test:
+model-test: python-modules
 	python3 -m pytest -q model
 
 # Model checking of the protocol runs outside CI
@@ -126,7 +133,7 @@ own-four-state:
 # Each own check on a bad input; reads the results of make signoff. The
 # flat grid's probes run the router's command that is given here, and the
 # hand-off power probe takes the pin SAIF scopes of make handoff.
-probes:
+probes: python-modules
 	$(call verdict_start,probes)
 	FLAT_GRID_LAYOUT_COMMAND='$(LAYOUT_COMMAND)' HANDOFF_TILE_SCOPE=$(HANDOFF_TILE_SCOPE) \
 	    HANDOFF_TOP_SCOPE=$(HANDOFF_TOP_SCOPE) PROBE_TOP=$(SIGNED_TOP_BUILD) PROBE_TOP_SIGNOFF=$(SIGNED_TOP_SIGNOFF) \
@@ -146,7 +153,7 @@ FLAT_GRID_MINUTES ?= 40
 FLAT_GRID_FLAGS   ?=
 FLAT_GRID_SOLVER  ?= $(LAYOUT_COMMAND)
 
-flat-ir-grid: $(ACTIVITY_BUILD)/wmc_top.saif
+flat-ir-grid: python-modules $(ACTIVITY_BUILD)/wmc_top.saif
 	@mkdir -p $(FLAT_GRID_OUT)
 	/usr/bin/time -v -o $(FLAT_GRID_OUT)/time.txt python3 scripts/flat_grid_ir.py \
 	    --layout-command '$(LAYOUT_COMMAND)' --solve-command '$(FLAT_GRID_SOLVER)' \
@@ -188,7 +195,7 @@ signoff-top:
 	signoff run $(SIGNED_TOP_CONFIG) $(SIGNOFF_FLAGS)
 	$(call verdict_pass,signoff-top)
 
-flat-ir:
+flat-ir: python-modules
 	$(call verdict_start,flat-ir)
 	python3 scripts/flat_ir.py --top-ir $(SIGNED_TOP_SIGNOFF)/ir --top-def $(SIGNED_TOP_BUILD)/7_final.def \
 	    --tile-ir $(SIGNED_TILE_SIGNOFF)/ir --tile-lef $(TILE_BUILD)/$(TILE).lef
@@ -208,13 +215,27 @@ signoff-handoff-timing:
 # Prerequisites of make signoff
 # --------------------------------------------------------------
 
+# The pinned modules go into the environment again only when
+# requirements.txt differs from the copy the last install left there. A
+# failed install names its step and leaves no environment.
+python-modules:
+	@cmp -s requirements.txt $(PYTHON_ENV)/requirements.txt && exit 0; \
+	rm -rf $(PYTHON_ENV); \
+	echo "python-modules: installing requirements.txt into $(PYTHON_ENV)"; \
+	python3 -m venv --system-site-packages $(PYTHON_ENV) \
+	    || { echo "python-modules: python3 -m venv could not make $(PYTHON_ENV)"; rm -rf $(PYTHON_ENV); exit 1; }; \
+	$(PYTHON_ENV)/bin/python3 -m pip install --quiet --disable-pip-version-check -r requirements.txt \
+	    || { echo "python-modules: pip could not install requirements.txt"; rm -rf $(PYTHON_ENV); exit 1; }; \
+	cp requirements.txt $(PYTHON_ENV)/requirements.txt
+
 # Commands and Python modules that the layout, the whole runs and the own
-# checks call. Each missing one is named, and any fails the target.
+# checks call, after the pinned modules are installed. Each missing one is
+# named, and any fails the target.
 SIGNOFF_COMMANDS := signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIV_TOOL) verilator openroad yosys tclsh \
                     patch /usr/bin/time
 SIGNOFF_MODULES  := numpy matplotlib PIL tomllib pytest
 
-prerequisites:
+prerequisites: python-modules
 	@missing=0; \
 	for command in $(SIGNOFF_COMMANDS); do \
 	    command -v $$command > /dev/null || { echo "missing command $$command"; missing=$$((missing + 1)); }; \
@@ -243,7 +264,7 @@ FLAT_BEFORE         := build/own_checks/$(IR_BEFORE)
 
 .PHONY: ir-before ir-before-timing
 
-ir-before: $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
+ir-before: python-modules $(TILE)-$(IR_BEFORE) $(TOP)-$(IR_BEFORE)
 	-signoff run $(TILE_CONFIG) -D layout=$(TILE_BEFORE) --only power,ir -j $(THREADS) \
 	    --out $(TILE_BEFORE_SIGNOFF)
 	-signoff run $(TOP_CONFIG) -D layout=$(TOP_BEFORE) -D sources=$(TOP_BEFORE)/bump_sources.toml \
@@ -383,13 +404,13 @@ IR_FLAT_SCALE_MV ?=
 
 define ir_map_rules
 doc/images/ir_tile_$(1)$(GRADE_SUFFIX)_VDD.png doc/images/ir_tile_$(1)$(GRADE_SUFFIX)_VSS.png: doc/images/ir_tile_$(1)$(GRADE_SUFFIX)_%.png: \
-	    $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
+	    $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py | python-modules
 	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_TILE_SCALE_MV),--full-scale-mv $$(IR_TILE_SCALE_MV)) \
 	    --title "$(TILE) $$* static IR drop $(1) the fixes ($$(IR_TILE_RUN_$(1)))" \
 	    tile --ir $$(IR_TILE_IR_$(1)) --def $$(IR_TILE_DEF_$(1)) --limits signoff/$(TILE)$(GRADE_SUFFIX).limits.toml
 
 doc/images/ir_flat_$(1)$(GRADE_SUFFIX)_VDD.png doc/images/ir_flat_$(1)$(GRADE_SUFFIX)_VSS.png: doc/images/ir_flat_$(1)$(GRADE_SUFFIX)_%.png: \
-	    $$(IR_TOP_IR_$(1))/%.voltage.csv $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py
+	    $$(IR_TOP_IR_$(1))/%.voltage.csv $$(IR_TILE_IR_$(1))/%.voltage.csv scripts/ir_map.py scripts/flat_ir.py | python-modules
 	python3 scripts/ir_map.py --rail $$* --png $$@ $$(if $$(IR_FLAT_SCALE_MV),--full-scale-mv $$(IR_FLAT_SCALE_MV)) \
 	    --title "$(TOP) flat $$* static IR drop $(1) the fixes ($$(IR_FLAT_RUN_$(1)))" \
 	    flat --top-ir $$(IR_TOP_IR_$(1)) --tile-ir $$(IR_TILE_IR_$(1)) --top-def $$(IR_TOP_DEF_$(1)) \

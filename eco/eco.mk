@@ -178,7 +178,7 @@ eco-unit: eco-sources
 	BUILD_DIR=$(abspath $(ECO_BUILD))/unit/tile $(ECO_SRC)/tests/unit/tile/run.sh
 	BUILD=$(abspath $(ECO_BUILD))/unit/spine $(ECO_SRC)/tests/unit/spine/run.sh
 
-eco-model-test: eco-sources
+eco-model-test: python-modules eco-sources
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
 # Lock, design, bench, coverage and mutants of the ECO's configuration

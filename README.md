@@ -309,9 +309,16 @@ in `signoff/pending`.
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis,
 layout, simulation and equivalence), the sign-off command `signoff` (it is the project's sign-off; only SIGNOFF PASS is signed off), Verilator,
-OpenROAD for pictures, matplotlib for the IR maps and pytest for the reference
-model's tests (`python3 -m pip install matplotlib pytest`; `make prerequisites`
-asks for both), and the ASAP7 platform under `/opt/orfs/flow/platforms/asap7`.
+OpenROAD for pictures, Python 3.11 or later with its `venv` module, and the
+ASAP7 platform under `/opt/orfs/flow/platforms/asap7`. The Python modules of
+the project's scripts (NumPy, matplotlib and Pillow for the figures and IR
+maps, pytest for the reference model's tests, and the modules they draw in)
+are pinned in `requirements.txt`: `make python-modules` installs them with
+pip into a virtual environment in `build/python`, which every make recipe
+then finds first on its `PATH`, and `make signoff`, `make prerequisites`, the
+model tests, the probes, the flat IR and the pictures call it first. The
+first install needs the Python package index; a failed one names its step,
+leaves no environment and fails the target.
 Make `build/` a link to a folder outside the checkout if results should survive
 a clean clone.
 
@@ -332,7 +339,8 @@ a clean clone.
 | `make RELEASE=2.1 signoff` | release 2.1: release 2.0's levels to GDS, the ECO of release 2.1 on the top, and the same steps on the tile and the ECO's top (`signoff/wmc_tile.toml`, `signoff/wmc_top_eco.toml`) |
 | `make RELEASE=2.0 signoff` | the same for release 2.0 alone: its top is signed by `signoff/wmc_top.toml` and every step reads it |
 | `make release-starts`, `make release-sums` | release 2.0 and 2.1's final DEFs built in a make of their own and held to 022284a6, 36561ab2 and d31679cf (every layout of 2.0, 2.1 and 2.2 ends with the sums) |
-| `make prerequisites` | the commands and Python modules that `make signoff` calls, each missing one named |
+| `make python-modules` | the Python modules of `requirements.txt` in `build/python`, installed again only when that file changes |
+| `make prerequisites` | the pinned Python modules first, then the commands and Python modules that `make signoff` calls, each missing one named |
 | `make RELEASE=2.1 eco` | the ECO of release 2.1 on release 2.0's routed top (`build/wmc_top_eco/`): start check, netlist patch written again and compared, patched RTL synthesized, layout, frozen comparison, GDS and views |
 | `make eco-sources` | the patched copy of the sources in `build/eco/src/` (RTL, bench, unit benches, model) |
 | `make eco-unit`, `make eco-model-test`, `make eco-function` | the unit benches, the reference model's tests and the sign-off's function checks of the patched copy |
