@@ -179,11 +179,54 @@ SIGNOFF_VERDICTS = signoff-tile signoff-top $(OWN_CHECKS) flat-ir flat-ir-grid h
 
 .PHONY: signoff-tile signoff-top flat-ir flat-ir-grid-step signoff-handoff-timing flat-ir-grid
 
+# Release 2.2's make signoff also signs releases 2.0 and 2.1 again, whose
+# figures runs/signoff.csv keeps beside the grade's: release 2.1's make
+# builds release 2.0's levels and the ECO to GDS and views, then the whole
+# runs of the tile, release 2.0's top and the ECO's top record their
+# figures. They go in turn beside the grade's steps, each part with
+# THREADS threads, and their output is kept in a log that is shown when
+# they end.
+EARLIER_STEPS    := $(if $(GRADE),earlier-layout signoff-earlier-tile signoff-earlier-top signoff-earlier-eco)
+EARLIER_VERDICTS := $(if $(GRADE),earlier-layout signoff-wmc_tile signoff-wmc_top signoff-wmc_top_eco)
+EARLIER_LOG      := build/signoff/earlier_releases.log
+
+.PHONY: signoff-steps signoff-earlier earlier-layout signoff-earlier-tile signoff-earlier-top signoff-earlier-eco
+
 # The prerequisites are checked before the layout starts, also under -j
 signoff: prerequisites .WAIT layout
 	@rm -rf $(VERDICTS)
+	@$(MAKE) --no-print-directory -k -j2 signoff-steps $(if $(EARLIER_STEPS),signoff-earlier) || true
+	$(call verdict_summary,make signoff:,$(SIGNOFF_VERDICTS) $(EARLIER_VERDICTS))
+
+signoff-steps:
 	@$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_STEPS) || true
-	$(call verdict_summary,make signoff:,$(SIGNOFF_VERDICTS))
+
+signoff-earlier:
+	@mkdir -p $(dir $(EARLIER_LOG))
+	@echo "make signoff: releases 2.0 and 2.1 are signed beside the grade, their output in $(EARLIER_LOG)"
+	@$(MAKE) --no-print-directory -k -j1 $(EARLIER_STEPS) > $(EARLIER_LOG) 2>&1 || true
+	@echo "make signoff: releases 2.0 and 2.1, the output of $(EARLIER_LOG)"
+	@cat $(EARLIER_LOG)
+
+earlier-layout:
+	$(call verdict_start,earlier-layout)
+	$(MAKE) --no-print-directory RELEASE=2.1 layout
+	$(call verdict_pass,earlier-layout)
+
+signoff-earlier-tile:
+	$(call verdict_start,signoff-wmc_tile)
+	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS)
+	$(call verdict_pass,signoff-wmc_tile)
+
+signoff-earlier-top:
+	$(call verdict_start,signoff-wmc_top)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	$(call verdict_pass,signoff-wmc_top)
+
+signoff-earlier-eco:
+	$(call verdict_start,signoff-wmc_top_eco)
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS)
+	$(call verdict_pass,signoff-wmc_top_eco)
 
 signoff-tile:
 	$(call verdict_start,signoff-tile)

@@ -335,7 +335,7 @@ a clean clone.
 | `make port-hold-gap` | hold slack at FF from the top's cache and scan inputs, the top alone minus flat, against the top's port hold allowance (run r25) |
 | `make routed-hold` | worst hold slack at FF and the endpoints under the 3 ps repair margin of each level alone on the flow's extraction (run r25) |
 | `make flat-ir-grid` | the static IR of the block as one grid at 1.25 times the power-virus load, with its maps and the composed figure beside it, after the whole sign-off runs (runs r22 and r28; a step of `make signoff`) |
-| `make signoff` | release 2.2 (`RELEASE=2.2`, the default): its prerequisites first, then release 2.0 and the ECO of release 2.1 to their final DEFs, held to their sums, then both levels of the 1.12 GHz grade from synthesis in `build/wmc_tile_g112/` and `build/wmc_top_g112/`, the whole sign-off runs of both with `--record` (`signoff/wmc_tile_g112.toml`, `signoff/wmc_top_g112.toml`), the project's own checks, the flat IR, the stand-alone hand-off constraints against the sign-off, and the probes, every step run even after a failure and one verdict line for each at the end |
+| `make signoff` | release 2.2 (`RELEASE=2.2`, the default): its prerequisites first, then release 2.0 and the ECO of release 2.1 to their final DEFs, held to their sums, then both levels of the 1.12 GHz grade from synthesis in `build/wmc_tile_g112/` and `build/wmc_top_g112/`, the whole sign-off runs of both with `--record` (`signoff/wmc_tile_g112.toml`, `signoff/wmc_top_g112.toml`), the project's own checks, the flat IR, the stand-alone hand-off constraints against the sign-off, and the probes; beside these steps, in a second line of steps with its own `THREADS` and its output in `build/signoff/earlier_releases.log` (shown when it ends), release 2.0's levels and the ECO to GDS and views and the whole runs with `--record` of `signoff/wmc_tile.toml`, `signoff/wmc_top.toml` and `signoff/wmc_top_eco.toml`, so that every configuration whose figures `runs/signoff.csv` keeps is signed again; every step runs even after a failure, with one verdict line for each at the end |
 | `make RELEASE=2.1 signoff` | release 2.1: release 2.0's levels to GDS, the ECO of release 2.1 on the top, and the same steps on the tile and the ECO's top (`signoff/wmc_tile.toml`, `signoff/wmc_top_eco.toml`) |
 | `make RELEASE=2.0 signoff` | the same for release 2.0 alone: its top is signed by `signoff/wmc_top.toml` and every step reads it |
 | `make release-starts`, `make release-sums` | release 2.0 and 2.1's final DEFs built in a make of their own and held to 022284a6, 36561ab2 and d31679cf (every layout of 2.0, 2.1 and 2.2 ends with the sums) |
