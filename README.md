@@ -33,9 +33,20 @@ exited 0 (the stand-alone constraints give all 24 worst slacks within
 0.001 ps, and each level's SAIF power lies within 0.29 % of the sign-off's),
 so release 2.2 is commit `ac7afc8`. The commits after it add documents, the
 run record, excerpts and pictures, give a grade's pictures its suffix and
-make release 2.2 make's default, and change no RTL, bench, constraint, layout
-script or sign-off configuration. `make signoff` now signs release 2.2, and
-`make RELEASE=2.1 signoff` release 2.1.
+make release 2.2 make's default, install the pinned Python modules in make,
+and change no RTL, bench, constraint, layout script or sign-off
+configuration. `make signoff` signs release 2.2 and, beside its steps, signs
+the tile, release 2.0's top and release 2.1's ECO top again in whole runs,
+so all five configurations whose figures `runs/signoff.csv` keeps; `make
+RELEASE=2.1 signoff` signs release 2.1 with its own checks. One `make
+signoff THREADS=6` from a fresh clone of commit `80771dd` on a machine whose
+Python had neither matplotlib, Pillow nor pytest (run r34, 2 h 54 min, 9.5 GB
+at most) installed the modules, built the same layouts as run r33, gave
+SIGNOFF PASS for `wmc_tile_g112`, `wmc_top_g112`, `wmc_tile`, `wmc_top` and
+`wmc_top_eco` with every own check passing, left `runs/signoff.csv` as it
+was, and exited 0. Each of its two lines of steps takes `THREADS` threads;
+at eight threads beside a CI run the machine's 47 GB ran out (run r34,
+section 2).
 
 Against release 2.1 (run r33, section 3), release 2.2 keeps the outline,
 pins, pin order, bump array, grids and abstract outline; it costs 11 % more
