@@ -55,7 +55,8 @@ views                             release 2.0's levels and the ECO, the ECO's
 ================================  ================================================
 
 Every figure that the five whole runs recorded equals the one that
-``runs/signoff.csv`` held before (runs r31 and r33), so the file is unchanged.
+``runs/signoff.csv`` held before, from the runs of releases 2.0, 2.1 and 2.2,
+so the file is unchanged.
 Excerpts of the five reports are in ``runs/excerpts/r34_*_signoff.txt``
 (``scripts/signoff_excerpt.py``).
 
