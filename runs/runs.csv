@@ -68,3 +68,5 @@ r32b,both,make signoff,369b5dc,8,,,,,,,,,,"clean make RELEASE=2.2 signoff runs o
 r33a,both,make signoff,ac7afc8,8,49803,9248,52.1,4.5,0,4.1,0,0,11.6,"clean make RELEASE=2.2 signoff of ac7afc8 exits 0 with 12 of 12 steps in 1 h 59 min (8 threads, 10.5 GB): wmc_tile_g112 SIGNOFF PASS (28 checks), wmc_top_g112 SIGNOFF PASS (31; setup +27.0 ps, hold +4.0 ps); flat +14.6/+4.2 ps; least tile pin margins 38.5 ps setup and 13.5 ps hold; probes 20 of 20; grade layouts tile 4e35abbb, top 8fc6b082"
 r33b,both,release,ac7afc8,8,49803,9248,52.1,4.5,0,4.1,0,0,11.6,"signoff run --release on r33a's build: tile SIGNOFF PASS (29 checks; 44 min at -j 4), wmc_top_g112 SIGNOFF PASS (32; 1 h 21 min at -j 4); make RELEASE=2.2 handoff exit 0 in 22 min (24 of 24 worst slacks within 0.001 ps; SAIF power within 0.29 %); release 2.2"
 r34,both,make signoff,80771dd,8,49803,9248,52.1,4.5,0,4.1,0,0,11.6,"clean make signoff of 80771dd on a machine whose python3 lacked matplotlib, Pillow and pytest exits 0 with 16 of 16 steps in 2 h 54 min (6 threads for each of two lines of steps, 9.5 GB): pinned modules installed into build/python in 16 s; wmc_tile_g112 (27 checks) and wmc_top_g112 (30) SIGNOFF PASS with r33's layouts, every own check and probes 20 of 20; beside them wmc_tile (26), wmc_top (29) and wmc_top_eco (30) SIGNOFF PASS; lock not applicable in the clone; runs/signoff.csv unchanged"
+r34b,both,make signoff,80771dd,8,,,,,,,,,,"first attempt of r34 at 8 threads beside a CI run: the kernel stopped the grade tile's activity bench build for want of memory (5.9 GB, 47 GB machine), so its power and IR checks errored; stopped after the tile's whole run and started again as r34 at 6 threads"
+r34c,both,layout,e852435,8,,,,,,,,,,"make release-starts THREADS=4 and make RELEASE=2.2 layout THREADS=4 from a fresh clone, 11 min 38 s: final DEFs 022284a6, 36561ab2, d31679cf, 4e35abbb and 8fc6b082, equal to the eight-thread builds"
