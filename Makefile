@@ -186,17 +186,17 @@ SIGNOFF_VERDICTS = signoff-tile signoff-top $(OWN_CHECKS) flat-ir flat-ir-grid h
 # figures. They go in turn beside the grade's steps, each part with
 # THREADS threads, and their output is kept in a log that is shown when
 # they end.
-EARLIER_STEPS    := $(if $(GRADE),earlier-layout signoff-earlier-tile signoff-earlier-top signoff-earlier-eco)
-EARLIER_VERDICTS := $(if $(GRADE),earlier-layout signoff-wmc_tile signoff-wmc_top signoff-wmc_top_eco)
-EARLIER_LOG      := build/signoff/earlier_releases.log
+EARLIER_RUNS  := $(if $(GRADE),signoff-$(TILE) signoff-$(TOP) signoff-$(TOP)_eco)
+EARLIER_STEPS := $(if $(GRADE),earlier-layout $(EARLIER_RUNS))
+EARLIER_LOG   := build/signoff/earlier_releases.log
 
-.PHONY: signoff-steps signoff-earlier earlier-layout signoff-earlier-tile signoff-earlier-top signoff-earlier-eco
+.PHONY: signoff-steps signoff-earlier earlier-layout $(EARLIER_RUNS)
 
 # The prerequisites are checked before the layout starts, also under -j
 signoff: prerequisites .WAIT layout
 	@rm -rf $(VERDICTS)
 	@$(MAKE) --no-print-directory -k -j2 signoff-steps $(if $(EARLIER_STEPS),signoff-earlier) || true
-	$(call verdict_summary,make signoff:,$(SIGNOFF_VERDICTS) $(EARLIER_VERDICTS))
+	$(call verdict_summary,make signoff:,$(SIGNOFF_VERDICTS) $(EARLIER_STEPS))
 
 signoff-steps:
 	@$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_STEPS) || true
@@ -213,20 +213,11 @@ earlier-layout:
 	$(MAKE) --no-print-directory RELEASE=2.1 layout
 	$(call verdict_pass,earlier-layout)
 
-signoff-earlier-tile:
-	$(call verdict_start,signoff-wmc_tile)
-	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS)
-	$(call verdict_pass,signoff-wmc_tile)
-
-signoff-earlier-top:
-	$(call verdict_start,signoff-wmc_top)
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	$(call verdict_pass,signoff-wmc_top)
-
-signoff-earlier-eco:
-	$(call verdict_start,signoff-wmc_top_eco)
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS)
-	$(call verdict_pass,signoff-wmc_top_eco)
+# Each whole run is named after its configuration
+$(EARLIER_RUNS): signoff-%:
+	$(call verdict_start,$@)
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+	$(call verdict_pass,$@)
 
 signoff-tile:
 	$(call verdict_start,signoff-tile)
